@@ -32,11 +32,15 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RTL := $(sort $(wildcard rtl/*.sv))
 SCRIPT_COMMON := flow/scripts/settings.tcl
 
-.PHONY: synth floorplan place report check clean FORCE bench bench-lanes model-test cases early ci x-reset scan-shift
+.PHONY: synth floorplan place cts grt route final gds own-checks signoff report check clean FORCE bench bench-lanes model-test cases early ci x-reset scan-shift
 
 synth: $(NETLIST)
 floorplan: $(DB)/2_6_power.odb
 place: $(DB)/3_3_repair.odb
+cts: $(DB)/4_1_cts.odb
+grt: $(DB)/5_1_grt.odb
+route: $(DB)/5_2_route.odb
+final: $(DB)/6_final.odb
 report: $(REPORTS)/placement.png
 
 # Rewrite a stage's stamp only when the hash of its inputs changes
@@ -87,6 +91,40 @@ $(eval $(call stage,2_6_power,power,$(DB)/2_5_taps.odb))
 $(eval $(call stage,3_1_place,place,$(DB)/2_6_power.odb,constraints/srd.sdc))
 $(eval $(call stage,3_2_stitch,stitch,$(DB)/3_1_place.odb))
 $(eval $(call stage,3_3_repair,repair,$(DB)/3_2_stitch.odb,constraints/srd.sdc))
+$(eval $(call stage,4_1_cts,cts,$(DB)/3_3_repair.odb,constraints/srd.sdc))
+$(eval $(call stage,5_1_grt,grt,$(DB)/4_1_cts.odb,constraints/srd.sdc))
+$(eval $(call stage,5_2_route,route,$(DB)/5_1_grt.odb))
+$(eval $(call stage,5_3_eco,eco,$(DB)/5_2_route.odb,constraints/srd.sdc))
+$(eval $(call stage,5_4_fill,fill,$(DB)/5_3_eco.odb))
+$(eval $(call stage,6_final,final,$(DB)/5_4_fill.odb,constraints/srd.sdc))
+
+# Stream the layout
+# KLayout finds the LEFs from the DEF's folder, so the technology file is
+# written beside the DEF.
+FINAL := $(BUILD)/$(VARIANT)
+GDS := $(FINAL)/6_final.gds
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(GDS): $(DB)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(FINAL)/klayout.lyt \
+	  --lef-files $(LEFS) \
+	  --reference-dir $(FINAL)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=srd \
+	  -rd in_def=$(FINAL)/6_final.def \
+	  -rd in_files="$(CELL_GDS)" \
+	  -rd seal_file="" \
+	  -rd out_file=$@ \
+	  -rd tech_file=$(FINAL)/klayout.lyt \
+	  -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/gds.log
+
+gds: $(GDS)
 
 # Reports on the placed database
 $(STAMPS)/report.hash: $(DB)/3_3_repair.odb FORCE
@@ -126,6 +164,31 @@ scan-shift: $(DB)/3_3_repair.odb
 
 early: $(DB)/3_3_repair.odb
 	$(SIGNOFF) run signoff/srd.toml --early $(DB)/3_3_repair.odb -j $(SIGNOFF_CORES) --out build/signoff/early
+
+# The project's own checks on the final design
+own-checks: $(GDS)
+	@failed=0; \
+	echo "Running the scan shift on the final database"; \
+	SCAN_DATABASE=$(DB)/6_final.odb bash tests/scan_shift/run.sh || failed=$$((failed + 1)); \
+	echo "Running the four-state reset check on the final netlist"; \
+	bash tests/x_reset/run.sh --netlist $(FINAL)/6_final.v || failed=$$((failed + 1)); \
+	for corner in slow fast; do \
+	  echo "Reporting the clock insertion delay and skew at the $$corner corner"; \
+	  CORNER=$$corner $(OPENROAD) -no_init -exit flow/scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_$$corner.log \
+	    || failed=$$((failed + 1)); \
+	done; \
+	echo "Checking utilization and the SLVT share"; \
+	$(OPENROAD) -no_init -exit flow/scripts/targets.tcl 2>&1 | tee $(LOGS)/targets.log || failed=$$((failed + 1)); \
+	echo "own checks: $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Sign-off of the final design
+# Both the command and the own checks run, and either failing fails the target.
+signoff: $(GDS)
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(SIGNOFF) run signoff/srd.toml -j $(SIGNOFF_CORES) --out build/signoff/srd || status=1; \
+	exit $$status
 
 # Everything that CI runs, each step stopping the run on a failure
 ci:

@@ -11,9 +11,14 @@ set_clock_uncertainty -setup 75 [get_clocks clk_fab]
 set_clock_uncertainty -hold 8 [get_clocks clk_fab]
 
 # Test inputs
-# The flow reads this file with SRD_FLOW set and leaves scan_en and test_mode
-# free, so that placement and hold repair also see the scan shift paths.
-if {![info exists ::env(SRD_FLOW)]} {
+# The flow reads this file with SRD_FLOW set and leaves scan_en free, so that
+# placement and hold repair also see the scan shift paths. It keeps test_mode
+# at 0, because the reset bypass would otherwise hold the logic behind every
+# channel register's reset to the one-cycle bound of rst_ch_n.
+if {[info exists ::env(SRD_FLOW)]} {
+  # Hold the reset bypass off in the flow
+  set_case_analysis 0 [get_ports test_mode]
+} else {
   # Hold scan shift and the reset bypass off in functional mode
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }

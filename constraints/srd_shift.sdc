@@ -70,9 +70,10 @@ set_output_delay {*}$fabric -min 0 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_h
 set_input_delay {*}$channel 0 [get_ports rst_ch_n]
 
 # rst_ch_n has no clock relation to the tester's clocks either. In test mode the
-# reset synchronizers pass it through to every channel register, so bound it to
-# one functional channel cycle, as in the functional mode, and drop its hold check.
-set_max_delay 909 -ignore_clock_latency -from [get_ports rst_ch_n]
+# reset synchronizers pass it through to every channel register, and the tester
+# holds it steady for whole shift cycles, so bound it to half a shift period
+# and drop its hold check.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_ch_n]
 set_false_path -hold -from [get_ports rst_ch_n]
 
 # Crossings between the channel and the fabric

@@ -53,12 +53,41 @@ edge. The LLR stream and the scan outputs are on the east edge. The AHB-Lite
 slave and ``irq`` are on the north edge. Signals use M1 to M7. M8 and M9
 carry power only, and the supply pins are on M9.
 
+Power
+-----
+
+The block has one supply, ``VDD``, with ground ``VSS``. Its supply pins are
+the M9 straps of its grid, 1.6 um wide, which run north to south over the
+whole core with one strap of each net in every 10.8 um. Feed them from
+flip-chip bumps above the block.
+
+The static drop is analysed with the bump array below, centred on the
+block. Rows of ``VDD`` bumps and rows of ``VSS`` bumps alternate, so each net
+has a bump every 50 um in both directions, and the nearest bumps of the two
+nets are 35 um apart. The pads are 16 um across, wider than the strap pitch,
+so every pad lands on a strap of its own net wherever the array falls.
+
+=====  ======================================  =================
+Net    Bump columns, x (um)                    Bump rows, y (um)
+=====  ======================================  =================
+VDD    11.3, 61.3, 111.3, 161.3, 211.3, 261.3  18, 68, 118, 168
+VSS    36.3, 86.3, 136.3, 186.3, 236.3, 286.3  43, 93, 143
+=====  ======================================  =================
+
+A bump stands at every column and row of its net, counted from the lower
+left corner of the block. The drop inside the block adds to that of the
+package and of the SoC's own grid, so plan the SoC's budget with both. If
+your array is coarser, rerun the drop analysis with your own bumps, because
+the drop grows with the area that each bump feeds.
+
 Test
 ----
 
 Scan is full, with 16 chains: ``scan_in[i]`` to ``scan_out[i]``, chains 0
 to 14 on ``clk_ch`` and chain 15 on ``clk_fab``. Hold ``scan_en`` and
 ``test_mode`` low in functional mode. In shift mode both are high and both
-clocks run at 10 ns. Because the ASAP7 scan flop has only an inverted
-output, a chain may invert the data it shifts, and the chain length and
+clocks run at 10 ns. In test mode ``rst_ch_n`` reaches the channel
+registers directly, so hold it steady for a whole shift cycle around each
+change (the shift constraints give it half a shift period). Because the
+ASAP7 scan flop has only an inverted output, a chain may invert the data it shifts, and the chain length and
 inversion are listed in the scan report of the build.

@@ -79,6 +79,35 @@ proc read_timing_views {} {
   }
 }
 
+# Slow and fast corners, for the stages from the clock tree on
+# Hold is repaired at the fast corner and setup at the slow one. The SRAMs have
+# one view, read at both corners; the constraints widen their derate.
+proc corner_liberty_files {corner} {
+  set files {}
+  foreach vt {LVT RVT SLVT} {
+    lappend files \
+      $::platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib \
+      $::platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+      $::platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+      $::platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+      $::platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+  }
+  lappend files \
+    $::platform_dir/lib/NLDM/fakeram7_256x256.lib \
+    $::platform_dir/lib/NLDM/fakeram7_256x34.lib
+  return $files
+}
+
+proc read_corner_views {} {
+  source [file join $::platform_dir liberty_suppressions.tcl]
+  define_corners slow fast
+  foreach {corner tag} {slow SS fast FF} {
+    foreach file [corner_liberty_files $tag] {
+      read_liberty -corner $corner $file
+    }
+  }
+}
+
 proc read_flow_constraints {} {
   set ::env(SRD_FLOW) 1
   read_sdc [file join $::project_dir constraints srd.sdc]
@@ -99,6 +128,14 @@ proc read_flow_constraints {} {
 proc open_stage {name} {
   puts "Opening [stage_file $name]"
   read_timing_views
+  read_db [stage_file $name]
+  read_flow_constraints
+}
+
+# Open a stage with both corners loaded
+proc open_stage_corners {name} {
+  puts "Opening [stage_file $name] at the slow and fast corners"
+  read_corner_views
   read_db [stage_file $name]
   read_flow_constraints
 }

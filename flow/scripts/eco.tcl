@@ -1,0 +1,109 @@
+# Timing ECO on the routed database
+
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] settings.tcl]
+open_stage_corners 5_2_route
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Route with 12 threads
+# The count is fixed so that a rebuild routes exactly alike.
+set_thread_count 12
+
+# Read the routed wires at both corners
+# The route stage extracted them after writing its database, because
+# extraction drops the router's patches. The kit has one set of extraction
+# rules, so both corners read the same SPEF.
+read_spef -corner slow [file join $stage_dir 5_2_route.spef]
+read_spef -corner fast [file join $stage_dir 5_2_route.spef]
+
+# Count the misses
+proc timing_misses {} {
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  puts [format "Worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capacitance misses" \
+    [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] $slews $caps]
+  return [expr {$setup < 0 || $hold < 0 || $slews > 0 || $caps > 0}]
+}
+puts "Before the ECO"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+if {[timing_misses]} {
+  # Remember each cell's master and place
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  # Repair on the extracted wires
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin 5
+
+  # Legalize only the new and resized cells
+  # Every other cell is locked, so its wires stay valid.
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "ECO cells new or resized: [llength $changed]"
+
+  # Drop the wires of every net on a changed cell
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO nets rerouted: [dict size $nets]"
+  global_route -end_incremental
+  global_connect
+
+  # Route the changed nets
+  detailed_route \
+    -bottom_routing_layer M1 \
+    -top_routing_layer M7 \
+    -output_drc [file join $report_dir eco_drc.rpt] \
+    -droute_end_iter 64 \
+    -verbose 1
+  check_antennas -report_file [file join $report_dir eco_antennas.txt]
+  if {![design_is_routed]} {
+    error "the ECO left unrouted nets"
+  }
+
+  # Time the result on estimated wires for the changed nets
+  # The final stage extracts the whole design again.
+  puts "After the ECO"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+} else {
+  puts "No timing miss to repair: the routed database passes unchanged"
+}
+
+save_stage 5_3_eco

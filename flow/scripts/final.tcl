@@ -1,0 +1,42 @@
+# Final database, views and timing
+
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] settings.tcl]
+open_stage_corners 5_4_fill
+set_propagated_clock [all_clocks]
+set final_dir [file join $build_dir $variant]
+
+# Write the database and the views
+# Extraction drops the router's patches, so everything is written before it.
+save_stage 6_final
+write_def [file join $final_dir 6_final.def]
+write_verilog [file join $final_dir 6_final.v]
+write_verilog -include_pwr_gnd [file join $final_dir 6_final_power.v]
+
+# Extract the routed wires
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+set spef [file join $final_dir 6_final.spef]
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+write_sdc [file join $final_dir 6_final.sdc]
+
+# Report timing at both corners
+set out [file join $report_dir final_timing.txt]
+sta::redirect_file_begin $out
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+foreach corner {slow fast} {
+  report_checks -corner $corner -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
+  report_checks -corner $corner -path_delay min -group_path_count 5 -format full_clock_expanded
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_clock_skew
+sta::redirect_file_end
+puts [exec cat $out]
+report_design_area
+
+# Report the cell counts
+read_module_paths
+write_cell_tables [file join $report_dir final_cells.txt]

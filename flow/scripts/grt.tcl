@@ -1,0 +1,51 @@
+# Global route and repair on routed wires
+
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] settings.tcl]
+open_stage_corners 4_1_cts
+set_propagated_clock [all_clocks]
+
+# Route globally
+pin_access
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file [file join $report_dir congestion_grt.rpt]
+
+# Report timing on the routed wires before repair
+estimate_parasitics -global_routing
+puts "At global route, before repair"
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair slews and capacitances on the routed wires
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# Repair setup and hold on the routed wires
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental \
+  -congestion_report_file [file join $report_dir congestion_grt_repair.rpt]
+
+# Repair antennas with diodes before detailed routing
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement
+check_antennas
+
+# Report the result
+estimate_parasitics -global_routing
+puts "At global route, after repair"
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Connect the supplies of the new cells
+global_connect
+
+save_stage 5_1_grt

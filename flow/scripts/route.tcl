@@ -1,0 +1,45 @@
+# Detailed route
+
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] settings.tcl]
+open_stage_corners 5_1_grt
+
+# Route with 12 threads
+# The count is fixed so that a rebuild routes exactly alike.
+set_thread_count 12
+
+# Route on M1 to M7
+# M8 and M9 carry the supplies only.
+set route_arguments [list \
+  -bottom_routing_layer M1 \
+  -top_routing_layer M7 \
+  -output_drc [file join $report_dir route_drc.rpt] \
+  -droute_end_iter 64 \
+  -drc_report_iter_step 10 \
+  -verbose 1]
+detailed_route {*}$route_arguments
+
+# Repair the antennas that routing left and route again
+for {set round 1} {$round <= 3} {incr round} {
+  if {[check_antennas] == 0} {
+    break
+  }
+  puts "Antenna repair, round $round"
+  repair_antennas
+  detailed_route {*}$route_arguments
+}
+check_antennas -report_file [file join $report_dir route_antennas.txt]
+
+# Stop on unrouted nets
+if {![design_is_routed]} {
+  error "the design has unrouted nets"
+}
+report_design_area
+
+save_stage 5_2_route
+
+# Extract the routed wires for the ECO stage
+# Extraction drops the router's patches from the database in memory, so it
+# comes after the database is written.
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+write_spef [file join $stage_dir 5_2_route.spef]
