@@ -32,7 +32,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RTL := $(sort $(wildcard rtl/*.sv))
 SCRIPT_COMMON := flow/scripts/settings.tcl
 
-.PHONY: synth floorplan place cts grt route final gds own-checks signoff report check clean FORCE bench bench-lanes model-test cases early ci x-reset scan-shift
+.PHONY: synth floorplan place cts grt route final gds views own-checks targets signoff report check clean FORCE bench bench-lanes model-test cases early ci x-reset scan-shift
 
 synth: $(NETLIST)
 floorplan: $(DB)/2_6_power.odb
@@ -126,6 +126,23 @@ $(GDS): $(DB)/6_final.odb
 
 gds: $(GDS)
 
+# Hand-off views
+# Each corner is written in a session of its own, because with both corners
+# loaded the fast view gets the slow clock-to-output. The slow session also
+# writes the abstract.
+VIEWS := $(FINAL)/views
+VIEW_INPUTS := $(DB)/6_final.odb flow/scripts/views.tcl $(SCRIPT_COMMON) constraints/srd.sdc
+
+$(VIEWS)/srd.lef $(VIEWS)/srd_slow.lib &: $(VIEW_INPUTS)
+	@mkdir -p $(LOGS)
+	CORNER=slow VIEWS_DIR=$(VIEWS) $(OPENROAD) -no_init -exit flow/scripts/views.tcl 2>&1 | tee $(LOGS)/views_slow.log
+
+$(VIEWS)/srd_fast.lib: $(VIEW_INPUTS)
+	@mkdir -p $(LOGS)
+	CORNER=fast VIEWS_DIR=$(VIEWS) $(OPENROAD) -no_init -exit flow/scripts/views.tcl 2>&1 | tee $(LOGS)/views_fast.log
+
+views: $(VIEWS)/srd.lef $(VIEWS)/srd_slow.lib $(VIEWS)/srd_fast.lib $(GDS)
+
 # Reports on the placed database
 $(STAMPS)/report.hash: $(DB)/3_3_repair.odb FORCE
 	$(call hash_inputs,report,$(DB)/3_3_repair.odb flow/scripts/report.tcl flow/scripts/layout_image.py $(SCRIPT_COMMON) constraints/srd.sdc)
@@ -172,19 +189,17 @@ own-checks: $(GDS)
 	SCAN_DATABASE=$(DB)/6_final.odb bash tests/scan_shift/run.sh || failed=$$((failed + 1)); \
 	echo "Running the four-state reset check on the final netlist"; \
 	bash tests/x_reset/run.sh --netlist $(FINAL)/6_final.v || failed=$$((failed + 1)); \
-	for corner in slow fast; do \
-	  echo "Reporting the clock insertion delay and skew at the $$corner corner"; \
-	  CORNER=$$corner $(OPENROAD) -no_init -exit flow/scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_$$corner.log \
-	    || failed=$$((failed + 1)); \
-	done; \
-	echo "Checking utilization and the SLVT share"; \
-	$(OPENROAD) -no_init -exit flow/scripts/targets.tcl 2>&1 | tee $(LOGS)/targets.log || failed=$$((failed + 1)); \
+	echo "Checking the clock, utilization and Vt targets"; \
+	bash tests/targets/run.sh || failed=$$((failed + 1)); \
 	echo "own checks: $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+targets: $(DB)/6_final.odb
+	bash tests/targets/run.sh
+
 # Sign-off of the final design
 # Both the command and the own checks run, and either failing fails the target.
-signoff: $(GDS)
+signoff: $(GDS) views
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(SIGNOFF) run signoff/srd.toml -j $(SIGNOFF_CORES) --out build/signoff/srd || status=1; \

@@ -25,6 +25,11 @@ if {[info exists ::env(SRD_FLOW)]} {
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+
+# Drive the clock ports like a clock buffer of the SoC's tree
+# The insertion delay counts from these ports, and a BUFx2 would add about
+# 35 ps of slow edge ahead of the tree.
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {clk_ch clk_fab}]
 set_load 10 [get_ports {llr_valid llr_data[*]}]
 set_load 5 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp irq}]
 set_load 5 [get_ports {scan_out[*]}]

@@ -14,8 +14,10 @@ by four, and ``clk_fab`` at 400 MHz from the fabric. The two are asynchronous
 inside the block, and every crossing is synchronized there. The block's
 clock trees are built to an insertion delay of at most 350 ps and a skew of
 at most 80 ps to every flop and macro clock pin, so the equalizer and the
-decoder can be balanced to that latency. The per-corner insertion-delay
-report is one of the hand-off views.
+decoder can be balanced to that latency. The insertion delay counts from
+the clock ports, each driven by a buffer as strong as a BUFx8, so drive them
+from your tree with a buffer of at least that strength. The per-corner
+insertion-delay report is one of the hand-off views.
 
 Resets
 ------

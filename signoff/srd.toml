@@ -41,7 +41,7 @@ driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "clk_*"
-driver = "BUFx2_ASAP7_75t_R"
+driver = "BUFx8_ASAP7_75t_R"
 
 [[timing.port]]
 name = "scan_en"

@@ -24,35 +24,73 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins taken off the tree: [llength $sram_clocks]"
 
+# Give the registers near the clock entry a subtree of their own
+# clk_ch enters on the west edge, and the H-tree reached the capture registers
+# there through long wires, 60 ps after the rest. Behind a buffer of their own
+# they form a subtree that the tree builder balances against the others.
+set dbu [$block getDbUnitsPerMicron]
+set west_limit [expr {80 * $dbu}]
+set channel_clock [$block findNet clk_ch]
+set west_pins {}
+foreach iterm [$channel_clock getITerms] {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$iterm isOutputSignal] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+    continue
+  }
+  if {[lindex [$inst getLocation] 0] < $west_limit} {
+    lappend west_pins $iterm
+  }
+}
+set sum_x 0
+set sum_y 0
+foreach iterm $west_pins {
+  lassign [[$iterm getInst] getLocation] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set west_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] clock_west_buffer]
+set west_net [odb::dbNet_create $block clock_west]
+$west_net setSigType CLOCK
+[$west_buffer findITerm A] connect $channel_clock
+[$west_buffer findITerm Y] connect $west_net
+foreach iterm $west_pins {
+  $iterm disconnect
+  $iterm connect $west_net
+}
+$west_buffer setLocation [expr {$sum_x / [llength $west_pins]}] [expr {$sum_y / [llength $west_pins]}]
+$west_buffer setPlacementStatus PLACED
+detailed_placement
+puts "Registers on the west subtree: [llength $west_pins]"
+
 # Build the trees for both clocks
-# Strong SLVT buffers keep the insertion delay and the clock-pin slew low.
+# Strong SLVT buffers and clusters of up to 30 sinks keep the tree shallow.
 repair_clock_inverters
 clock_tree_synthesis \
-  -root_buf BUFx12_ASAP7_75t_SL \
-  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+  -root_buf BUFx16f_ASAP7_75t_SL \
+  -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -sink_clustering_enable \
-  -balance_levels \
+  -sink_clustering_size 30 \
+  -sink_clustering_max_diameter 40 \
   -repair_clock_nets
 
-# Hang each SRAM's clock pin on the leaf net of the nearest register
-# that the same clock reaches without a gate
+# Hang each SRAM's clock pin on the register tree
+# Each SRAM gets a buffer of its own beside the leaf buffer of the nearest
+# register that the same clock reaches without a gate, driven from the same
+# net, so that the SRAM adds no load to the registers' leaf.
 set register_clocks {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential] || [string match ICG* [$master getName]] || [$master isBlock]} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
-      set net [$iterm getNet]
-      if {$net ne "NULL"} {
-        lappend register_clocks [list $iterm $net]
-      }
-      break
-    }
+  set iterm [$inst findITerm CLK]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    lappend register_clocks [list $iterm [$iterm getNet]]
   }
 }
 
+set index 0
 foreach entry $sram_clocks {
   lassign $entry inst old_name source
   set pin [$inst findITerm clk]
@@ -63,20 +101,37 @@ foreach entry $sram_clocks {
     lassign [[$iterm getInst] getLocation] cx cy
     lappend ranked [list [expr {abs($cx - $x) + abs($cy - $y)}] $net]
   }
-  set best ""
+  set leaf_net ""
   foreach candidate [lsort -integer -index 0 $ranked] {
-    lassign $candidate best_distance net
+    lassign $candidate distance net
     if {[clock_source $net] eq $source} {
-      set best $net
+      set leaf_net $net
       break
     }
   }
-  if {$best eq ""} {
+  if {$leaf_net eq ""} {
     error "no register on the clock of [$inst getName] ($old_name)"
   }
-  $pin connect $best
-  puts [format "SRAM %s clock on %s, %.1f um from its register" [$inst getName] [$best getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  set leaf ""
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf [$iterm getInst]
+    }
+  }
+  if {$leaf eq "" || [$leaf findITerm A] eq "NULL"} {
+    error "the leaf net [$leaf_net getName] of [$inst getName] has no buffer driver"
+  }
+  set buffer [odb::dbInst_create $block [$leaf getMaster] sram_clock_buffer_$index]
+  set sram_net [odb::dbNet_create $block sram_clock_$index]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $sram_net
+  $pin connect $sram_net
+  $buffer setLocation [expr {max(0, $x - 2 * $dbu)}] [expr {$y + 2 * $dbu}]
+  $buffer setPlacementStatus PLACED
+  puts [format "SRAM %s clocked beside %s, whose nearest register is %.1f um away" \
+    [$inst getName] [$leaf getName] [expr {$distance / double($dbu)}]]
+  incr index
 }
 
 # Re-source the constraints on the built tree

@@ -86,8 +86,6 @@ if {[timing_misses]} {
 
   # Route the changed nets
   detailed_route \
-    -bottom_routing_layer M1 \
-    -top_routing_layer M7 \
     -output_drc [file join $report_dir eco_drc.rpt] \
     -droute_end_iter 64 \
     -verbose 1

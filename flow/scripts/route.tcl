@@ -8,11 +8,10 @@ open_stage_corners 5_1_grt
 # The count is fixed so that a rebuild routes exactly alike.
 set_thread_count 12
 
-# Route on M1 to M7
-# M8 and M9 carry the supplies only.
+# Route along the global routes
+# The routing layers (M2 to M7, with M1 for pin access) come from the
+# settings, and M8 and M9 carry the supplies only.
 set route_arguments [list \
-  -bottom_routing_layer M1 \
-  -top_routing_layer M7 \
   -output_drc [file join $report_dir route_drc.rpt] \
   -droute_end_iter 64 \
   -drc_report_iter_step 10 \
