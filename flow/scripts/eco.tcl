@@ -32,11 +32,29 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Pins of a net, for finding the nets that the repair changed
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
 if {[timing_misses]} {
-  # Remember each cell's master and place
-  set before {}
+  # Remember each cell's master and each net's pins
+  set masters {}
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set pins_before {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set pins_before [$net getName] [net_pins $net]
+    }
   }
 
   # Repair on the extracted wires
@@ -51,7 +69,7 @@ if {[timing_misses]} {
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
       lappend changed $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
@@ -64,7 +82,7 @@ if {[timing_misses]} {
   }
   puts "ECO cells new or resized: [llength $changed]"
 
-  # Drop the wires of every net on a changed cell
+  # Drop the wires of every net whose pins changed or moved
   set nets {}
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
@@ -72,6 +90,15 @@ if {[timing_misses]} {
       if {$net ne "NULL" && ![$net isSpecial]} {
         dict set nets [$net getName] $net
       }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+      dict set nets $name $net
     }
   }
   dict for {name net} $nets {
