@@ -32,7 +32,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RTL := $(sort $(wildcard rtl/*.sv))
 SCRIPT_COMMON := flow/scripts/settings.tcl
 
-.PHONY: synth floorplan place cts grt route final gds views own-checks targets signoff report check clean FORCE bench bench-lanes model-test cases early ci x-reset scan-shift
+.PHONY: synth floorplan place cts grt route final gds picture views own-checks targets signoff report check clean FORCE bench bench-lanes model-test cases early ci x-reset scan-shift
 
 synth: $(NETLIST)
 floorplan: $(DB)/2_6_power.odb
@@ -126,6 +126,10 @@ $(GDS): $(DB)/6_final.odb
 
 gds: $(GDS)
 
+# Draw the routed layout
+picture: $(GDS)
+	$(PYTHON_EXE) flow/scripts/gds_image.py $(GDS) $(REPORTS)/layout.png
+
 # Hand-off views
 # Each corner is written in a session of its own, because with both corners
 # loaded the fast view gets the slow clock-to-output. The slow session also
@@ -202,7 +206,7 @@ targets: $(DB)/6_final.odb
 signoff: $(GDS) views
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(SIGNOFF) run signoff/srd.toml -j $(SIGNOFF_CORES) --out build/signoff/srd || status=1; \
+	$(SIGNOFF) run signoff/srd.toml -D variant=$(VARIANT) -j $(SIGNOFF_CORES) --out build/signoff/srd || status=1; \
 	exit $$status
 
 # Everything that CI runs, each step stopping the run on a failure

@@ -1,10 +1,17 @@
 include = "signoff/srd.limits.toml"
 design = "design.json"
 
+# Allow the tools four times their usual time for a flat block of 90,000 cells
+patience = 4
+
+# Flow variant whose results are judged (make passes its VARIANT)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/orfs/results/asap7/srd/base/1_2_yosys.v"
-odb = "build/flow/base/db/6_final.odb"
-gds = "build/flow/base/6_final.gds"
+synth = "build/flow/orfs/results/asap7/srd/$variant/1_2_yosys.v"
+odb = "build/flow/$variant/db/6_final.odb"
+gds = "build/flow/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -8,9 +8,14 @@ set final_dir [file join $build_dir $variant]
 
 # Write the database and the views
 # Extraction drops the router's patches, so everything is written before it.
+# The logic netlist leaves out the fill and tap cells.
 save_stage 6_final
 write_def [file join $final_dir 6_final.def]
-write_verilog [file join $final_dir 6_final.v]
+set physical_cells {}
+foreach vt {L R SL} {
+  lappend physical_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt TAPCELL_ASAP7_75t_$vt
+}
+write_verilog -remove_cells $physical_cells [file join $final_dir 6_final.v]
 write_verilog -include_pwr_gnd [file join $final_dir 6_final_power.v]
 
 # Extract the routed wires
