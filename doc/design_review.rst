@@ -5,9 +5,11 @@ The plan was reviewed by reading it against the requirements, with concrete
 cases worked through it. Every fault below was shown with a failing case.
 The fix is in the specification, and the last column names the bench run or
 flow run that covers it. A row stays open until that test or run exists and
-passes. R9 is closed at placement only (run P3 of ``runs/``: no global-route
-overflow), and its routed figure is still open. S3 is written into the
-constraints, but the whole timing run that checks it has not been made.
+passes. R9 is closed by the routed run R2 of ``runs/``: the global route
+after the clock tree has no overflow on any layer, with M4 at 19% and M6 at
+15% of their resources, and detailed routing reached two markers, neither
+on the trunk. S3 is written into the constraints, and its whole timing run is part of
+the sign-off of run R2.
 
 ========  ======================================  ========  ===================================  =========================================  =======
 Item      Failing case                            Severity  Fix                                  Test or run                                Status
@@ -33,7 +35,7 @@ R7        a fabric reset during a held beat let   medium    core-busy level not 
           a new job in                                      fabric reset, commands refused
                                                             while it is high
 R8        the word's energy sum could wrap        medium    group and word energies saturate     bench ``eight``                            closed
-R9        the crossbar trunk did not fit in the   high      trunk on M6 over the macro row,      first global route, congestion map in      open
+R9        the crossbar trunk did not fit in the   high      trunk on M6 over the macro row,      first global route, congestion map in      closed
           band above the macro row                          band of about 20 um above it         ``runs/``
 R10       cell count and area underestimated      medium    58,000 cells estimated, LANES set    first synthesis and placement counts in    closed
                                                             from the first placed run            ``runs/``

@@ -2,10 +2,10 @@ Runs
 ====
 
 Every run that decided something is listed here, with the commit of its
-RTL and scripts. Flow runs stop after placement and repair so far. Timing
-is at the slow corner with 5% OCV and the clock uncertainty, with ideal
-clocks and no parasitics. Overflow is from a global route of the placed
-design.
+RTL and scripts. Timing is at the slow corner for setup and at the fast
+corner for hold, with 5% OCV and the clock uncertainty. The placement runs
+P1 to P4 had ideal clocks and no parasitics, and their overflow is from a
+global route of the placed design.
 
 Flow runs
 ---------
@@ -25,6 +25,40 @@ P4     b7a3157                   3        repair    +25.2   0      not run   0  
 P1 and P2 ran on RTL that was still being written, so they cannot be
 rebuilt. They are kept because they decided the lane count. P3 rebuilds
 with ``make place report`` from the commit that adds this table.
+
+Routed runs
+-----------
+
+R1 and R2 start from the same RTL as P4. R1 built the first clock tree and
+was stopped in detailed routing. R2 reached GDS and the whole sign-off.
+
+=====  ===========  ===============  ======  ======  ======  =====  ========  ==========  =========
+Run    Commit       Stage            WNS     TNS     Hold    Over-  Router    Cells       Cell area
+                                     (ps)    (ps)    (ps)    flow   markers               (um2)
+=====  ===========  ===============  ======  ======  ======  =====  ========  ==========  =========
+R1     97c771c      tree             +17.2   0       +11.5                    96,479      12,801
+                    global route     +10.3   0       +9.6    0
+                    detailed route   stopped in the second iteration to free memory for R2
+R2     c3a3962,     tree             +20.6   0       +10.1
+       eb4e4b6      global route     +6.4    0       +10.2   0
+                    detailed route   +8.4    0       -12.6           2
+                    final, no ECO    +8.4    0       -12.6   0      2         94,205      12,543
+=====  ===========  ===============  ======  ======  ======  =====  ========  ==========  =========
+
+Figures at the tree and global route are on estimated wires, those after
+detailed route on extracted ones. R1's cell count and area are at the tree
+(project's target script). ``route_r2.rst`` records R2, and
+``clock_tree.rst`` the change of the tree between R1 and R2.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit f10db26, on which P4, R1 and R2
+were built. No layout run has called for
+an RTL change so far: the worst setup path after the tree, into a lane's
+clock gate enable, was repaired by the flow (R2, +20.6 ps), and the fetch
+grant of the crossbar is no longer among the worst paths. From the freeze
+on, an RTL change needs a reason from a report, a review or a failing test.
 
 Bench runs
 ----------
@@ -50,3 +84,5 @@ Records
 - ``placement_p3.rst``: the placed design at three lanes, with the P4
   figures.
 - ``mutants.rst``: the surviving mutants and what was done about each.
+- ``clock_tree.rst``: the trials that shortened and balanced the clock tree.
+- ``route_r2.rst``: the first routed run, its ECO and its sign-off.

@@ -228,3 +228,8 @@ sources.VSS = [
   ["M9", 241.76, 137.0], ["M9", 241.76, 141.0], ["M9", 241.76, 145.0], ["M9", 241.76, 149.0],
   ["M9", 284.96, 137.0], ["M9", 284.96, 141.0], ["M9", 284.96, 145.0], ["M9", 284.96, 149.0],
 ]
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "HTRANS[0] only tells SEQ from NONSEQ, and the slave takes every transfer with HTRANS[1] set alike"

@@ -112,9 +112,12 @@ if {[timing_misses]} {
   global_connect
 
   # Route the changed nets
+  # Ten iterations are enough: on run R2 the markers fell to the two that the
+  # floorplan causes by the fourth, and each further iteration over the whole
+  # routed block took a minute.
   detailed_route \
     -output_drc [file join $report_dir eco_drc.rpt] \
-    -droute_end_iter 64 \
+    -droute_end_iter 10 \
     -verbose 1
   check_antennas -report_file [file join $report_dir eco_antennas.txt]
   if {![design_is_routed]} {

@@ -8,45 +8,66 @@ hardened as one flat ASAP7 block at 1.1 GHz (SS, 0.63 V, 100 C) with eight
 fakeram macros, three lanes, an AHB-Lite slave on a 400 MHz fabric clock and
 16 scan chains.
 
-![placed layout](runs/placement.png)
+![routed layout](runs/layout.png)
 
-The picture shows the placed design of run P4 (three lanes), with cells
-coloured by module and the eight macros in one row along the south edge.
+The picture shows the routed design of run R2 (M3 to M7), with the eight
+macros in one row along the south edge.
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model and the
-testbench are complete, and the flow runs through global placement, scan
-stitching and repair. Clock tree, routing, GDS and the full `signoff run`
-are not done yet, so every layout, timing and deck check of sign-off is
-open. `signoff/pending` lists each open item with its figure. The early
-sign-off run on the placed database (`make early`) checks the constraints
-and taps. Other open points:
+The design is **not signed off**. Run R2 takes the design from synthesis
+through scan, floorplan, placement, clock tree, global and detailed
+routing, fill and GDS (`make gds VARIANT=r2`, with the ECO stage stopped as
+described below). The whole `signoff run` on its GDS ran in five groups side
+by side (`signoff run --only`). `signoff/pending` lists every open item
+with its figure and cause, and `runs/route_r2.rst` records the run.
 
-- The project's own scripts run so far: the four-state reset check passes
-  on the RTL (`make x-reset`, also in CI) and the scan shift simulation
-  passes on all 16 chains of the placed netlist of run P3 (`make scan-shift`). Both
-  are still to be run on the final netlist.
-- The placed count is 84,395 cells, 1.7 times the 50,000 of the
+**RTL freeze.** The RTL is frozen as it stands at commit f10db26, which
+the layout runs R1 and R2 left unchanged. From here on an RTL change
+needs a reason from a report, a review or a failing test, and is listed in
+`runs/README.rst`.
+
+Open points:
+
+- The bench fails on the synthesized and on the final netlist (`gatesim`):
+  AHB writes to even register offsets answer ERROR, while the RTL passes.
+  The synthesized register block alone answers OKAY in Icarus with the
+  kit's cell models, so the cause is not found yet. The `rtl` check also
+  finds 439 registers whose next state differs from the RTL. Until both are
+  explained, the netlist is not known to be right, and power and IR drop,
+  which need the workload on the netlist, are not measured.
+- The ECO stage was stopped on R2 after 40 minutes (runs/route_r2.rst), so
+  the final design keeps a hold miss of 12.6 ps and 40 slew misses.
+- Two router markers remain where the stacked map banks meet; the macro
+  stage needs a gap there.
+- The placed count is 94,205 cells, 1.9 times the 50,000 of the
   requirements, although three lanes is the smallest allowed lane count.
-- The lanes are not placed in the plan's columns yet.
 - Three mutants survive the bench (runs/mutants.rst).
+
+The project's own checks pass on the final design of R2: scan shift through
+all 16 chains (16 passed), the four-state reset check on the final netlist
+(18 passed, 0 failed), clock insertion delay and skew at both corners, and
+utilization and SLVT share. Sign-off groups that pass on R2: lock, design,
+size, structure, equivalence of the final to the synthesized netlist,
+crossings, placement, grid, antenna and LVS.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| clk_ch period, slow corner | 909 ps | WNS +25.2 ps at placement (ideal clocks, no parasitics) | P4, b7a3157 |
-| clk_fab period | 2.5 ns | WNS +701.7 ps at placement | P4, b7a3157 |
+| clk_ch period, slow corner | 909 ps | +8.4 ps (flow's extraction) | R2 |
+| Hold, fast corner | 0 ps | -12.6 ps (flow's extraction, no ECO) | R2 |
+| clk_fab period | 2.5 ns | met (flow's report) | R2 |
+| Insertion delay / skew, clk_ch | 350 ps / 80 ps | 329.2 ps / 62.0 ps slow, 241.0 ps / 66.9 ps fast (own script, extracted) | R2 |
 | Pass time, full sector, 3 lanes | 12,488 cycles | 12,413 cycles | bench `workload`, M4, 8d7c055 |
 | Bench, bit-exact to the model | all runs | 9 of 9 pass, short cases at LANES 3, 4, 5 | M4, L1 |
-| Mutants caught | 85% / 70% | passed, 3 survivors (runs/mutants.rst) | M4, 8d7c055 |
-| Coverage, lines and branches | 90% | passed | M4 |
-| Placed cells | about 50,000 | 84,395 (runs/lanes.rst) | P4, b7a3157 |
-| Utilization at the floorplan | 46% | 46.02% | P4, b7a3157 |
-| Outline width / height | 1.6 | 1.600 (297.6 x 186.0 um die) | P4, b7a3157 |
-| Global-route overflow | none | 0 at placement | P4, b7a3157 |
-| Insertion delay / skew | 350 ps / 80 ps | not built yet | |
-| Static IR drop | 3% | not measured yet | |
-| SLVT share | 35% of cells | 23.5% of placed cells | P4, b7a3157 |
+| Mutants caught | 85% / 70% | 96.7% / 90.0%, 3 survivors (runs/mutants.rst) | M4, 8d7c055 |
+| Coverage, lines / branches | 90% | 99.1% / 98.0% (in CI) | M4 |
+| Placed cells | about 50,000 | 94,205 standard cells, 12,543 um2 (1.9 times; runs/lanes.rst) | R2 |
+| Utilization at the floorplan | 46% | 46.03% | R2 |
+| Outline | 1.6 wide as tall | die 297.648 x 186.030 um, core 293.328 x 181.710 um | R2 |
+| Global-route overflow | none | 0 | R2 |
+| Router markers | none | 2 (M4 spacing where the stacked map banks meet) | R2 |
+| Static IR drop | 3% | not measured: the workload fails on the netlist | R2 |
+| SLVT share | 35% of cells | 21.6% of standard cells | R2 |
 
 Run names refer to `runs/README.rst`, which gives the commit of each run.
 
@@ -67,12 +88,19 @@ pytest.
 | `make synth`, `make place`, `make report` | the flow through placement |
 | `make check` | floorplan, scan and constraint checks on the placed design |
 | `make early` | `signoff run --early` on the placed database |
-| `make x-reset` | the four-state reset check in Icarus |
+| `make cts`, `make grt`, `make route`, `make final` | the clock tree, global route, detailed route and the ECO, fill and final stages |
+| `make gds` | streams the final layout |
+| `make views` | the hand-off views: LEF, SS and FF Liberty (the GDS, netlist, SPEF and SDC come from `make final`) |
+| `make own-checks` | the project's own checks on the final design: scan shift, four-state reset check, clock insertion delay and skew per corner, utilization and SLVT share |
+| `make signoff` | everything above from a clean checkout, then the whole `signoff run` |
+| `make x-reset` | the four-state reset check in Icarus on the RTL |
 | `make scan-shift` | shifts a pattern through all 16 chains of the placed netlist |
 
 Make `build/` a link to a folder outside the checkout before a long run. The
-flow stages keep their databases under `build/flow/`, and a stage runs again
-only when the content of its inputs changes.
+flow stages keep their databases under `build/flow/VARIANT/` (`base` unless
+`VARIANT` is given), and a stage runs again only when the content of its
+inputs changes. `make signoff` takes about four hours on 15 cores, and the
+detailed router needs about 40 GB of memory.
 
 ## Layout of the repository
 
@@ -81,7 +109,7 @@ only when the content of its inputs changes.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the testbench and the macro models |
 | `model/` | the reference model and the case generator |
-| `tests/cases/` | generated test vectors (see their README) |
+| `tests/` | generated test vectors and the project's own checks |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis settings and the OpenROAD stage scripts |
 | `signoff/` | sign-off configuration, locked limits, pending items |
