@@ -111,3 +111,44 @@ fill cells                    912,833
 
 The clock figures come from ``flow/scripts/clock_report.tcl`` on the final
 database and its SPEF, one corner a session, with the late derate.
+
+Sign-off
+--------
+
+The checks ran on the final design of R2 in five groups side by side,
+each with ``signoff run signoff/srd.toml -D variant=r2 --only GROUPS``.
+The netlist group, in its own words::
+
+    PASS  size         2 of 2 items passed, 70 s
+    FAIL  equiv        6 of 7 items passed, 174 s    (only the stale pending row)
+    FAIL  crossings    12 of 13 items passed, 201 s  (only the stale pending row)
+    OPEN  gatesim      0 of 18 items passed, 524 s
+            fail synth/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL,
+            after: ERROR at 76.620 ns: configuration: write of 00000002 to 018 got ERROR
+    OPEN  rtl          5 of 6 items passed, 812 s
+            fail registers: 439 of 11716 registers' next states differ from the RTL
+
+Every bench run fails alike on the synthesized and on the final netlist:
+writes to the even register offsets answer ERROR. A Verilator build of the
+bench on the synthesized netlist, with cell models that Yosys reads from
+the kit's Liberty, fails the same way outside the sign-off command. The
+synthesized ``srd_ahb_regs`` alone answers OKAY to the same writes, single
+and back to back, in Icarus with the kit's cell models and in Verilator
+with the Liberty models. The cause is therefore in the block's context in
+the full netlist, and it is not found yet. Power and IR drop take their
+activity from the workload on the netlist, so they are not measured.
+
+The timing group, after the flow's own extraction and the sign-off's::
+
+    OPEN  slack        36 of 42 items passed
+            fail hold/func/FF: -0.006401 ns, u_capture/beat_sample[18]$_DFF_P_/QN to
+                 gen_lane[0].u_lane/u_residual/scaled_line[1][45]$_DFF_P_/SI; 4 of 27500 endpoints miss
+            fail hold/func/SS: -0.005509 ns, scan_in[8] to
+                 gen_lane[0].u_lane/u_residual/scaled_line[4][34]$_DFF_P_/SI; 1 of 27500 endpoints miss
+    OPEN  electrical   9 of 13 items passed
+            fail slew/func/SS: 33 pins over; worst u_crossbar/place11029/A 0.3802 ns (at most 0.32)
+
+Setup passes in both modes at every corner. The hold misses and the slews
+are what the ECO stage repaired before it was stopped. Layout group:
+placement, macros, grid and antenna pass, and LVS passes (the kit has no
+LVS deck, so the check traces metal and vias to the cells' pins).

@@ -37,7 +37,9 @@ Open points:
   explained, the netlist is not known to be right, and power and IR drop,
   which need the workload on the netlist, are not measured.
 - The ECO stage was stopped on R2 after 40 minutes (runs/route_r2.rst), so
-  the final design keeps a hold miss of 12.6 ps and 40 slew misses.
+  the final design keeps small hold misses on scan-in pins (-6.4 ps at the
+  fast corner in sign-off) and 33 slew misses. Setup passes in both modes
+  at every corner.
 - Two router markers remain where the stacked map banks meet; the macro
   stage needs a gap there.
 - The placed count is 94,205 cells, 1.9 times the 50,000 of the
@@ -49,13 +51,13 @@ all 16 chains (16 passed), the four-state reset check on the final netlist
 (18 passed, 0 failed), clock insertion delay and skew at both corners, and
 utilization and SLVT share. Sign-off groups that pass on R2: lock, design,
 size, structure, equivalence of the final to the synthesized netlist,
-crossings, placement, grid, antenna and LVS.
+crossings, placement, macros, grid, antenna, LVS, corners and parasitics.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| clk_ch period, slow corner | 909 ps | +8.4 ps (flow's extraction) | R2 |
-| Hold, fast corner | 0 ps | -12.6 ps (flow's extraction, no ECO) | R2 |
-| clk_fab period | 2.5 ns | met (flow's report) | R2 |
+| Setup, both modes, every corner | 0 ps | met (sign-off); +8.4 ps in the flow's report | R2 |
+| Hold, both modes | 0 ps | -6.4 ps at FF, 4 of 27,500 endpoints (sign-off, no ECO) | R2 |
+| Slew | 320 ps | 33 pins over at SS, worst 380 ps (no ECO) | R2 |
 | Insertion delay / skew, clk_ch | 350 ps / 80 ps | 329.2 ps / 62.0 ps slow, 241.0 ps / 66.9 ps fast (own script, extracted) | R2 |
 | Pass time, full sector, 3 lanes | 12,488 cycles | 12,413 cycles | bench `workload`, M4, 8d7c055 |
 | Bench, bit-exact to the model | all runs | 9 of 9 pass, short cases at LANES 3, 4, 5 | M4, L1 |
