@@ -135,7 +135,10 @@ the kit's Liberty, fails the same way outside the sign-off command. The
 synthesized ``srd_ahb_regs`` alone answers OKAY to the same writes, single
 and back to back, in Icarus with the kit's cell models and in Verilator
 with the Liberty models. The cause is therefore in the block's context in
-the full netlist, and it is not found yet. Power and IR drop take their
+the full netlist, and it is not found yet. A probe on the full netlist
+shows the register ``data_bad`` loading 1 in the address phase of a write
+to 0x010, with HSEL, NONSEQ, a word size and HREADY high at the block's
+pins, where the block alone loads 0. Power and IR drop take their
 activity from the workload on the netlist, so they are not measured.
 
 The timing group, after the flow's own extraction and the sign-off's::
