@@ -8,8 +8,8 @@ flow run that covers it. A row stays open until that test or run exists and
 passes. R9 is closed by the routed run R2 of ``runs/``: the global route
 after the clock tree has no overflow on any layer, with M4 at 19% and M6 at
 15% of their resources, and detailed routing reached two markers, neither
-on the trunk. S3 is written into the constraints, and its whole timing run is part of
-the sign-off of run R2.
+on the trunk. S3 is closed by the timing checks of run R2 (sdc, constrained and slack's
+setup in both modes pass with ``rst_fab_n`` timed to ``clk_fab``).
 
 ========  ======================================  ========  ===================================  =========================================  =======
 Item      Failing case                            Severity  Fix                                  Test or run                                Status
@@ -45,7 +45,7 @@ S1        a sector arriving during a replay       high      capture only when ar
                                                             ``OVERRUN``
 S2        a lane gate closed at reset kept stale  high      gates forced open during reset and   bench ``reset_ch`` and ``reset_fab``       closed
           valid bits behind it                              abort, valid bits cleared            with ``llr_ready`` low
-S3        ``rst_fab_n`` had no timing budget      medium    ``rst_fab_n`` timed to ``clk_fab``   ``signoff`` timing, ``func`` mode          open
+S3        ``rst_fab_n`` had no timing budget      medium    ``rst_fab_n`` timed to ``clk_fab``   ``signoff`` timing, ``func`` mode          closed
                                                             with the AHB input budget
 S4        a new sector started with the old       medium    a completed capture sets gains to    bench ``short`` (several captures)         closed
           gains and remap table                             1.0 and the remap to identity

@@ -151,7 +151,11 @@ The timing group, after the flow's own extraction and the sign-off's::
     OPEN  electrical   9 of 13 items passed
             fail slew/func/SS: 33 pins over; worst u_crossbar/place11029/A 0.3802 ns (at most 0.32)
 
-Setup passes in both modes at every corner. The hold misses and the slews
-are what the ECO stage repaired before it was stopped. Layout group:
+Setup passes in both modes at every corner (+8.4 ps, the sign-off's
+figure). The hold misses and the slews are what the ECO stage repaired
+before it was stopped. Clocks, sdc, constrained and exceptions pass, so the
+registers at the ports lie near the mean clock arrival. The DRC deck and
+the routing check were still running after 40 minutes when the run was
+left for the next session. Layout group:
 placement, macros, grid and antenna pass, and LVS passes (the kit has no
 LVS deck, so the check traces metal and vias to the cells' pins).
