@@ -13,29 +13,77 @@ module srd_tb;
   logic [15:0] scan_out;
   logic channel_reset_n = 1'b0;
 
+  // Pins as the design sees them
+  // The classes write the interface, and the design reads copies that the
+  // clock processes below take 1 ps before each rising edge of the clock that
+  // samples them. Verilator does not wake the design's combinational logic on
+  // a class write to an interface signal: on a synthesized netlist, whose
+  // address decode is gates outside the registers, a decode kept a value that
+  // the address on its pins no longer had, and register writes answered ERROR.
+  // Every value that was on a pin just before an edge is on its copy at that
+  // edge, so each transfer keeps its timing against the clocks.
+  localparam real COPY_LEAD_NS = 0.001;
+
+  logic rst_fab_pin = 1'b0;
+  logic cap_valid_pin = 1'b0;
+  logic cap_sector_start_pin = 1'b0;
+  logic [27:0] cap_sample_pin = '0;
+  logic [3:0] cap_dropout_pin = '0;
+  logic llr_ready_pin = 1'b0;
+  logic ahb_hsel_pin = 1'b0;
+  logic [11:0] ahb_haddr_pin = '0;
+  logic [1:0] ahb_htrans_pin = '0;
+  logic ahb_hwrite_pin = 1'b0;
+  logic [2:0] ahb_hsize_pin = 3'd2;
+  logic [31:0] ahb_hwdata_pin = '0;
+  logic hready_low_pin = 1'b0;
+  logic ahb_hready_pin;
+
+  task automatic copy_fabric_pins();
+    rst_fab_pin = pins.rst_fab_n;
+    ahb_hsel_pin = pins.ahb_hsel;
+    ahb_haddr_pin = pins.ahb_haddr;
+    ahb_htrans_pin = pins.ahb_htrans;
+    ahb_hwrite_pin = pins.ahb_hwrite;
+    ahb_hsize_pin = pins.ahb_hsize;
+    ahb_hwdata_pin = pins.ahb_hwdata;
+    hready_low_pin = pins.hready_low;
+  endtask
+
+  task automatic copy_channel_pins();
+    cap_valid_pin = pins.cap_valid;
+    cap_sector_start_pin = pins.cap_sector_start;
+    cap_sample_pin = pins.cap_sample;
+    cap_dropout_pin = pins.cap_dropout;
+    llr_ready_pin = pins.llr_ready;
+  endtask
+
+  // The other slave's wait state, from the copy
+  assign ahb_hready_pin = pins.ahb_hreadyout && !hready_low_pin;
+
   srd dut (
     .clk_ch(pins.clk_ch),
     .clk_fab(pins.clk_fab),
     .rst_ch_n(channel_reset_n),
-    .rst_fab_n(pins.rst_fab_n),
-    .cap_valid(pins.cap_valid),
-    .cap_sector_start(pins.cap_sector_start),
-    .cap_sample(pins.cap_sample),
-    .cap_dropout(pins.cap_dropout),
+    .rst_fab_n(rst_fab_pin),
+    .cap_valid(cap_valid_pin),
+    .cap_sector_start(cap_sector_start_pin),
+    .cap_sample(cap_sample_pin),
+    .cap_dropout(cap_dropout_pin),
     .scan_in(scan_in),
     .scan_en(1'b0),
     .test_mode(1'b0),
     .llr_valid(pins.llr_valid),
     .llr_data(pins.llr_data),
-    .llr_ready(pins.llr_ready),
+    .llr_ready(llr_ready_pin),
     .scan_out(scan_out),
-    .ahb_hsel(pins.ahb_hsel),
-    .ahb_haddr(pins.ahb_haddr),
-    .ahb_htrans(pins.ahb_htrans),
-    .ahb_hwrite(pins.ahb_hwrite),
-    .ahb_hsize(pins.ahb_hsize),
-    .ahb_hwdata(pins.ahb_hwdata),
-    .ahb_hready(pins.ahb_hready),
+    .ahb_hsel(ahb_hsel_pin),
+    .ahb_haddr(ahb_haddr_pin),
+    .ahb_htrans(ahb_htrans_pin),
+    .ahb_hwrite(ahb_hwrite_pin),
+    .ahb_hsize(ahb_hsize_pin),
+    .ahb_hwdata(ahb_hwdata_pin),
+    .ahb_hready(ahb_hready_pin),
     .ahb_hrdata(pins.ahb_hrdata),
     .ahb_hreadyout(pins.ahb_hreadyout),
     .ahb_hresp(pins.ahb_hresp),
@@ -46,7 +94,7 @@ module srd_tb;
     .clk(pins.clk_ch),
     .rst_n(channel_reset_n),
     .llr_valid(pins.llr_valid),
-    .llr_ready(pins.llr_ready),
+    .llr_ready(llr_ready_pin),
     .llr_data(pins.llr_data)
   );
 
@@ -63,7 +111,8 @@ module srd_tb;
     channel_high_ns = (period_ps / 2) / 1000.0;
     low_ns = (period_ps - period_ps / 2) / 1000.0;
     forever begin
-      #(low_ns) pins.clk_ch = 1'b1;
+      #(low_ns - COPY_LEAD_NS) copy_channel_pins();
+      #(COPY_LEAD_NS) pins.clk_ch = 1'b1;
       #(channel_high_ns) pins.clk_ch = 1'b0;
     end
   end
@@ -72,7 +121,8 @@ module srd_tb;
   initial begin
     #(0.37);
     forever begin
-      #(fabric_period_ns / 2.0) pins.clk_fab = 1'b1;
+      #(fabric_period_ns / 2.0 - COPY_LEAD_NS) copy_fabric_pins();
+      #(COPY_LEAD_NS) pins.clk_fab = 1'b1;
       #(fabric_period_ns / 2.0) pins.clk_fab = 1'b0;
     end
   end
