@@ -59,7 +59,7 @@ if {[timing_misses]} {
 
   # Repair on the extracted wires
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0
   repair_timing -hold -hold_margin 5
 

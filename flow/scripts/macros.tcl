@@ -54,7 +54,11 @@ set x_m23 [snap [expr {$x_m01 + $map_width + $channel}]]
 set x_b2 [snap [expr {$x_m23 + $map_width}]]
 set x_b3 [expr {floor(($core_right - $sample_width) / 0.432) * 0.432}]
 set y_row $core_bottom
-set y_upper [expr {$core_bottom + $map_height}]
+# The upper map banks stand 2.16 um (eight rows, 45 M4 pitches) above the
+# lower ones. Abutted, the lowest read pin of each upper bank lay at the
+# obstruction of the bank below, and run R2 kept an M4 spacing marker at each.
+set map_gap 2.16
+set y_upper [expr {$core_bottom + $map_height + $map_gap}]
 set placements [list \
   $B0 $x_b0 $y_row MY \
   $B1 $x_b1 $y_row R0 \
