@@ -38,7 +38,8 @@ module srd_capture
   logic [13:0]                 remaining;
   logic                        remaining_one;
   logic                        single_group;
-  logic [BEAT_SAMPLE_BITS-1:0] held_sample [8];
+  // Packed, so that synthesis names each register bit as the RTL does
+  logic [7:0][BEAT_SAMPLE_BITS-1:0] held_sample;
   logic [7:0]                  held_erased;
 
   logic                        restart;

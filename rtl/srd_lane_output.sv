@@ -35,7 +35,8 @@ module srd_lane_output
   localparam int REGION_FIRST = 6;
   localparam int REGION_END = 7;
 
-  logic [RELIABILITY_BITS-1:0] magnitude_line [WINDOW];
+  // Packed, so that synthesis names each register bit as the RTL does
+  logic [WINDOW-1:0][RELIABILITY_BITS-1:0] magnitude_line;
   logic [RELIABILITY_BITS-1:0] magnitude;
 
   logic [5:0]                  lead;

@@ -38,8 +38,9 @@ module srd_residual
 
   localparam int GROUP_WEIGHT_BITS = 2 * WORD_GROUPS;
 
-  logic [7:0]                  scaled_line [SCALED_DELAY];
-  logic [SAMPLE_BITS-1:0]      sample_line [SAMPLE_DELAY];
+  // Packed, so that synthesis names each register bit as the RTL does
+  logic [SCALED_DELAY-1:0][7:0] scaled_line;
+  logic [SAMPLE_DELAY-1:0][SAMPLE_BITS-1:0] sample_line;
   logic [7:0]                  delayed_scaled;
   logic [SAMPLE_BITS-1:0]      delayed_sample;
 
@@ -80,7 +81,8 @@ module srd_residual
   logic [GROUP_WEIGHT_BITS-1:0] word_weights;
   logic [15:0]                 word_energy;
   logic                        group_counted;
-  logic [COUNT_BITS-1:0]       count [4];
+  // Packed, so that synthesis names each register bit as the RTL does
+  logic [3:0][COUNT_BITS-1:0] count;
 
   // Delay the scaled and raw samples until their bits are decided
   // Every odd stage holds the inverted value. The flops have only an inverted output, so a plain
