@@ -60,6 +60,19 @@ clock gate enable, was repaired by the flow (R2, +20.6 ps), and the fetch
 grant of the crossbar is no longer among the worst paths. From the freeze
 on, an RTL change needs a reason from a report, a review or a failing test.
 
+Changes since the freeze:
+
+- 5bc00ee: the registered unpacked arrays ``held_sample`` (srd_capture),
+  ``scaled_line``, ``sample_line`` and ``count`` (srd_residual) and
+  ``magnitude_line`` (srd_lane_output) are declared packed. Reason: the
+  sign-off's rtl check on R2 (439 of 11,716 registers' next states differ,
+  1,421 RTL registers without a partner). Synthesis had merged the words of
+  these arrays into wider words, so a netlist register and an RTL register
+  of the same name held different bits. The function is unchanged: bench
+  run B6 and the four-state reset check pass on it, and the synthesized
+  ``srd_capture`` of R2 matched the RTL at every output over 199,142 random
+  cycles in Icarus before the change (a probe outside the sign-off).
+
 Bench runs
 ----------
 
@@ -75,7 +88,22 @@ M3     ``signoff run --only bench,mutants``         pass, 28 of 30 and 18 of 20 
 M4     ``signoff run --only lock,design,bench,``    pass on 8d7c055, 3 survivors, coverage pass
        ``coverage,mutants``
 L1     ``bash tests/run_lanes.sh``                  short cases pass at LANES 3, 4 and 5
+B5     ``signoff run --only lock,design,bench,``    pass on d7ec8b1 (pins driven from copies),
+       ``coverage,mutants``                         3 survivors, the same as M4
+G1     ``signoff run --only gatesim -D variant=r2`` 18 of 18 runs pass on R2's synthesized and
+                                                    final netlists with the bench of d7ec8b1
+B6     ``signoff run --only lock,design,bench,``    pass on 5bc00ee (packed arrays), pass cycles
+       ``coverage``                                 12,413
 =====  ===========================================  =========================================
+
+Before d7ec8b1 every gate-level run failed: writes to the even register
+offsets answered ERROR. The bench's classes wrote the design's pins through
+the interface, and Verilator does not wake a netlist's combinational logic
+on such a write. A probe of all 990 nets of the register block, in the full
+netlist and in the block alone fed with the same pin values, found the
+first difference at an OR3 of HADDR[5], [4] and [2], whose output disagreed
+with its inputs in the full netlist only. The bench now drives the design
+from copies that the clock processes take 1 ps before each rising edge.
 
 Records
 -------

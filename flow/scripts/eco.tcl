@@ -62,6 +62,10 @@ if {[timing_misses]} {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0
   repair_timing -hold -hold_margin 5
+  # A round of hold repair can leave a few endpoints (RSZ-0064), so a
+  # second round takes what the first left; it changes nothing on a clean
+  # design.
+  repair_timing -hold -hold_margin 5
 
   # Legalize only the new and resized cells
   # Every other cell is locked, so its wires stay valid.

@@ -29,13 +29,17 @@ needs a reason from a report, a review or a failing test, and is listed in
 
 Open points:
 
-- The bench fails on the synthesized and on the final netlist (`gatesim`):
-  AHB writes to even register offsets answer ERROR, while the RTL passes.
-  The synthesized register block alone answers OKAY in Icarus with the
-  kit's cell models, so the cause is not found yet. The `rtl` check also
-  finds 439 registers whose next state differs from the RTL. Until both are
-  explained, the netlist is not known to be right, and power and IR drop,
-  which need the workload on the netlist, are not measured.
+- The bench now passes on the synthesized and final netlists of R2
+  (`gatesim`, 18 of 18 runs, run G1 in `runs/README.rst`). It had failed
+  because Verilator did not wake a netlist's gates on the bench's class
+  writes to the interface; the bench now drives the design from copies
+  taken before each clock edge. Power and IR drop are measured on R2 as the
+  next step.
+- The `rtl` check found 439 registers of R2 whose next state differs from
+  the RTL: synthesis had merged the words of unpacked arrays into wider
+  words, so that registers of one name held different bits. The arrays are
+  now packed (5bc00ee, the first RTL change since the freeze), and run R4,
+  from that commit, is the layout that will be judged with it.
 - The ECO stage was stopped on R2 after 40 minutes (runs/route_r2.rst), so
   the final design keeps small hold misses on scan-in pins (-6.4 ps at the
   fast corner in sign-off) and 33 slew misses. Setup passes in both modes
