@@ -159,3 +159,25 @@ the routing check were still running after 40 minutes when the run was
 left for the next session. Layout group:
 placement, macros, grid and antenna pass, and LVS passes (the kit has no
 LVS deck, so the check traces metal and vias to the cells' pins).
+
+Power and IR drop
+-----------------
+
+With the bench of d7ec8b1, the workload runs on R2's final netlist, and
+``signoff run signoff/srd.toml --only power,ir -D variant=r2`` measured
+(mode func, TT, activity of the workload run, 77.6 us)::
+
+    PASS  power   68.82 mW on the run test=workload, mode func, corner TT
+                  (100% of 337,344 pins annotated)
+    PASS  ir      drop/VDD 1.862 % (at most 3), 13 mV at gen_bank[1].u_map_bank/u_ram (120.673, 23.328)
+                  drop/VSS 1.8404 % (at most 3), 12.9 mV at gen_bank[1].u_map_bank/u_ram (120.673, 22.944)
+    note: static, with ideal supplies: VDD at the 144 points of power.sources;
+          VSS at the 96 points of power.sources
+    note: the power of fakeram7_256x34, fakeram7_256x256 is only what Liberty
+          and power.macro_mw state, so power and IR drop are estimates
+
+Of the 68.8 mW, the macros take 44.7 mW (the specification's estimate of
+4 mW for each sample bank and 1 mW for each map bank, plus Liberty's),
+the clock 8.0 mW, registers 12.1 mW and leakage 1.3 mW. The worst drop
+lies at the lower map bank M1, the middle of the macro row, farthest from
+the bumps above the logic.
