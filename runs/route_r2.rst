@@ -179,5 +179,5 @@ With the bench of d7ec8b1, the workload runs on R2's final netlist, and
 Of the 68.8 mW, the macros take 44.7 mW (the specification's estimate of
 4 mW for each sample bank and 1 mW for each map bank, plus Liberty's),
 the clock 8.0 mW, registers 12.1 mW and leakage 1.3 mW. The worst drop
-lies at the lower map bank M1, the middle of the macro row, farthest from
-the bumps above the logic.
+lies at the lower map bank M1 (120.7, 23.3 um), in the middle of the macro
+row.
