@@ -30,7 +30,11 @@ Routed runs
 -----------
 
 R1 and R2 start from the same RTL as P4. R1 built the first clock tree and
-was stopped in detailed routing. R2 reached GDS and the whole sign-off.
+was stopped in detailed routing. R2 reached GDS and the whole sign-off in
+groups. R3 ran R2's synthesized netlist with the map-bank gap and was
+stopped at the start of detailed routing when the RTL change of 5bc00ee
+made that netlist stale. R4 is built from 5bc00ee with the scripts of
+7216747, and the whole sign-off judged it in one run.
 
 =====  ===========  ===============  ======  ======  ======  =====  ========  ==========  =========
 Run    Commit       Stage            WNS     TNS     Hold    Over-  Router    Cells       Cell area
@@ -43,11 +47,19 @@ R2     c3a3962,     tree             +20.6   0       +10.1
        eb4e4b6      global route     +6.4    0       +10.2   0
                     detailed route   +8.4    0       -12.6           2
                     final, no ECO    +8.4    0       -12.6   0      2         94,205      12,543
+R3     294bae8      tree             +13.7   0       +9.2
+                    global route     +6.8    0       +10.0   0
+                    detailed route   stopped at its start: the netlist became stale
+R4     5bc00ee,     tree             +14.3   0       +6.6                     93,844
+       7216747      global route     +7.3    0       +10.0   0
+                    detailed route   +13.3   0       -0.6            0
+                    ECO, final       +15.0   0       +5.1    0      0         93,949      12,549
 =====  ===========  ===============  ======  ======  ======  =====  ========  ==========  =========
 
 Figures at the tree and global route are on estimated wires, those after
 detailed route on extracted ones. R1's cell count and area are at the tree
-(project's target script). ``route_r2.rst`` records R2, and
+(project's target script). ``route_r2.rst`` records R2, ``route_r4.rst``
+R4, and
 ``clock_tree.rst`` the change of the tree between R1 and R2.
 
 RTL freeze
@@ -114,3 +126,5 @@ Records
 - ``mutants.rst``: the surviving mutants and what was done about each.
 - ``clock_tree.rst``: the trials that shortened and balanced the clock tree.
 - ``route_r2.rst``: the first routed run, its ECO and its sign-off.
+- ``route_r4.rst``: the run on the packed arrays, with the ECO and the
+  whole sign-off run.

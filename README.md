@@ -10,72 +10,82 @@ fakeram macros, three lanes, an AHB-Lite slave on a 400 MHz fabric clock and
 
 ![routed layout](runs/layout.png)
 
-The picture shows the routed design of run R2 (M3 to M7), with the eight
+The picture shows the routed design of run R4 (M3 to M7), with the eight
 macros in one row along the south edge.
 
 ## Status
 
-The design is **not signed off**. Run R2 takes the design from synthesis
-through scan, floorplan, placement, clock tree, global and detailed
-routing, fill and GDS (`make gds VARIANT=r2`, with the ECO stage stopped as
-described below). The whole `signoff run` on its GDS ran in five groups side
-by side (`signoff run --only`). `signoff/pending` lists every open item
-with its figure and cause, and `runs/route_r2.rst` records the run.
+The design is **not signed off**. Run R4 takes the RTL of commit 5bc00ee
+from synthesis through scan, floorplan, placement, clock tree, global and
+detailed routing, the ECO stage, fill and GDS (`make gds VARIANT=r4`, then
+`make picture views`), and the whole `signoff run signoff/srd.toml -D
+variant=r4 --record` judged it in one run. That run had not ended when
+this was written: every group had given its verdict but routing and the
+project groups after it (macros, levels, goals, faults, record), so it
+wrote no verdict, no report and no `runs/signoff.csv`. `signoff/pending`
+lists every open item with its figure and cause, and `runs/route_r4.rst`
+records the run.
 
-**RTL freeze.** The RTL is frozen as it stands at commit f10db26, which
-the layout runs R1 and R2 left unchanged. From here on an RTL change
-needs a reason from a report, a review or a failing test, and is listed in
-`runs/README.rst`.
+**RTL freeze.** The RTL was frozen at commit f10db26. One change has been
+made since, with its reason from the sign-off's rtl check: commit 5bc00ee
+declares five registered arrays packed, so that synthesis names their bits
+as the RTL does (`runs/README.rst`). Any further RTL change needs a reason
+from a report, a review or a failing test.
 
 Open points:
 
-- The bench now passes on the synthesized and final netlists of R2
-  (`gatesim`, 18 of 18 runs, run G1 in `runs/README.rst`). It had failed
-  because Verilator did not wake a netlist's gates on the bench's class
-  writes to the interface; the bench now drives the design from copies
-  taken before each clock edge. Power and IR drop are measured on R2 as the
-  next step.
-- The `rtl` check found 439 registers of R2 whose next state differs from
-  the RTL: synthesis had merged the words of unpacked arrays into wider
-  words, so that registers of one name held different bits. The arrays are
-  now packed (5bc00ee, the first RTL change since the freeze), and run R4,
-  from that commit, is the layout that will be judged with it.
-- The ECO stage was stopped on R2 after 40 minutes (runs/route_r2.rst), so
-  the final design keeps small hold misses on scan-in pins (-6.4 ps at the
-  fast corner in sign-off) and 33 slew misses. Setup passes in both modes
-  at every corner.
-- Two router markers remain where the stacked map banks meet; the macro
-  stage needs a gap there.
-- The placed count is 94,205 cells, 1.9 times the 50,000 of the
+- `rtl`: 46 of 13,085 registers' next states differ from the RTL on R4
+  (439 on R2): the three u_residual count vectors, which synthesis names
+  after the output port `weight_counts`, and 43 low bits of the survivor
+  paths that have no partner in the netlist. 19 points are undecided.
+- `electrical`: 2 pins over the 320 ps slew limit at SS after the ECO
+  (351 and 328 ps, repeaters on the capture bus to the crossbar), 1 at TT.
+- `clocks`: 4 of 13,144 clock pins over the 60 ps clock slew limit at TT
+  (67.8 ps), on one leaf of the west clock subtree; SS and FF pass.
+- `routing`: the router and the ECO ended with no marker, but the sign-off's
+  routing check finds metal spacing, end-of-line and minimum-width markers
+  on M2 and M3 in the west strip of the block (tile runs under
+  `build/signoff/srd/routing`); its cause is not found, and the check had
+  not ended.
+- `record`: no `runs/signoff.csv` yet, since the whole run with `--record`
+  had not ended.
+- The placed count is 93,949 standard cells, 1.9 times the 50,000 of the
   requirements, although three lanes is the smallest allowed lane count.
 - Three mutants survive the bench (runs/mutants.rst).
 
-The project's own checks pass on the final design of R2: scan shift through
-all 16 chains (16 passed), the four-state reset check on the final netlist
-(18 passed, 0 failed), clock insertion delay and skew at both corners, and
-utilization and SLVT share. Sign-off groups that pass on R2: lock, design,
-size, structure, equivalence of the final to the synthesized netlist,
-crossings, placement, macros, grid, antenna, LVS, corners, parasitics,
-clocks, sdc, constrained and exceptions. The DRC deck and the routing
-check had not finished when this was written.
+Closed in this round: the bench passes on the synthesized and final
+netlists (`gatesim`, 18 of 18 runs; it had failed because Verilator did not
+wake a netlist's gates on the bench's class writes to the interface, see
+`runs/README.rst`), setup and hold pass in both modes at every corner
+(`slack`), the DRC deck finds nothing that it judges on the 114 windows that it
+ran (`drc`), power and
+static IR drop are measured (`power`, `ir`), and the two router markers of
+R2 are gone with a gap between the stacked map banks.
+
+The project's own checks pass on the final design of R4 (`make own-checks
+VARIANT=r4`): scan shift through all 16 chains (16 passed), the four-state
+reset check on the final netlist (18 passed, 0 failed), clock insertion
+delay and skew at both corners, and utilization and SLVT share.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, both modes, every corner | 0 ps | +8.4 ps (sign-off) | R2 |
-| Hold, both modes | 0 ps | -6.4 ps at FF, 4 of 27,500 endpoints (sign-off, no ECO) | R2 |
-| Slew | 320 ps | 33 pins over at SS, worst 380 ps (no ECO) | R2 |
-| Insertion delay / skew, clk_ch | 350 ps / 80 ps | 329.2 ps / 62.0 ps slow, 241.0 ps / 66.9 ps fast (own script, extracted) | R2 |
-| Pass time, full sector, 3 lanes | 12,488 cycles | 12,413 cycles | bench `workload`, M4, 8d7c055 |
-| Bench, bit-exact to the model | all runs | 9 of 9 pass, short cases at LANES 3, 4, 5 | M4, L1 |
-| Mutants caught | 85% / 70% | 96.7% / 90.0%, 3 survivors (runs/mutants.rst) | M4, 8d7c055 |
-| Coverage, lines / branches | 90% | 99.1% / 98.0% (in CI) | M4 |
-| Placed cells | about 50,000 | 94,205 standard cells, 12,543 um2 (1.9 times; runs/lanes.rst) | R2 |
-| Utilization at the floorplan | 46% | 46.03% | R2 |
-| Outline | 1.6 wide as tall | die 297.648 x 186.030 um, core 293.328 x 181.710 um | R2 |
-| Global-route overflow | none | 0 | R2 |
-| Router markers | none | 2 (M4 spacing where the stacked map banks meet) | R2 |
-| Static IR drop | 3% | not measured: the workload fails on the netlist | R2 |
-| SLVT share | 35% of cells | 21.6% of standard cells | R2 |
+| Setup, both modes, every corner | 0 ps | passes (sign-off); +15.0 ps in the flow's final timing | R4 |
+| Hold, both modes | 0 ps | passes (sign-off); +5.1 ps in the flow's final timing | R4 |
+| Slew | 320 ps | 2 pins over at SS, worst 351 ps; 1 at TT | R4 |
+| Clock slew | 60 ps | 4 pins over at TT, worst 67.8 ps; SS and FF pass | R4 |
+| Insertion delay / skew, clk_ch | 350 ps / 80 ps | 333.4 ps / 56.9 ps slow, 235.3 ps / 50.7 ps fast (own script, extracted) | R4 |
+| Pass time, full sector, 3 lanes | 12,488 cycles | 12,413 cycles | bench `workload`, B6 on 5bc00ee |
+| Bench, bit-exact to the model | all runs | 13 of 13 items on the RTL; 18 of 18 gate-level runs | R4 sign-off |
+| Mutants caught | 85% / 70% | pass, 3 survivors (runs/mutants.rst) | R4 sign-off |
+| Coverage, lines / branches | 90% | pass (in CI) | R4 sign-off |
+| Placed cells | about 50,000 | 93,949 standard cells, 12,549 um2 (1.9 times; runs/lanes.rst) | R4 |
+| Utilization at the floorplan | 46% | 46.05% (47.33% final) | R4 |
+| Outline | 1.6 wide as tall | die 297.648 x 186.030 um, core 293.328 x 181.710 um | R4 |
+| Global-route overflow | none | 0 | R4 |
+| Router markers | none | 0 after routing and after the ECO | R4 |
+| Power, workload at TT | | passes (sign-off); 68.82 mW on R2's final netlist (`runs/route_r2.rst`) | R4 sign-off |
+| Static IR drop | 3% | 1.83% VDD, 1.81% VSS (sign-off's ir logs) | R4 sign-off |
+| SLVT share | 35% of cells | 21.44% of standard cells | R4 |
 
 Run names refer to `runs/README.rst`, which gives the commit of each run.
 
@@ -107,8 +117,9 @@ pytest.
 Make `build/` a link to a folder outside the checkout before a long run. The
 flow stages keep their databases under `build/flow/VARIANT/` (`base` unless
 `VARIANT` is given), and a stage runs again only when the content of its
-inputs changes. `make signoff` takes about four hours on 15 cores, and the
-detailed router needs about 40 GB of memory.
+inputs changes. On 15 cores, run R4 took about 3 hours 20 minutes from
+synthesis to GDS, and its whole `signoff run` over 80 minutes more. The detailed router
+needs about 39 GB of memory, and its passes in the ECO stage up to 45 GB.
 
 ## Layout of the repository
 
