@@ -19,10 +19,11 @@ The design is **not signed off**. Run R4 takes the RTL of commit 5bc00ee
 from synthesis through scan, floorplan, placement, clock tree, global and
 detailed routing, the ECO stage, fill and GDS (`make gds VARIANT=r4`, then
 `make picture views`), and the whole `signoff run signoff/srd.toml -D
-variant=r4 --record` judged it in one run. That run had not ended when
-this was written: every group had given its verdict but routing and the
-project groups after it (macros, levels, goals, faults, record), so it
-wrote no verdict, no report and no `runs/signoff.csv`. `signoff/pending`
+variant=r4 --record` judged it in one run, in 91 minutes: SIGNOFF FAIL,
+with 22 groups passed, rtl and electrical open, clocks failed, and
+routing, drc, slack and record failing only on their pending rows of R2,
+which had nothing left under them and are now removed. The run wrote
+`runs/signoff.csv`. `signoff/pending`
 lists every open item with its figure and cause, and `runs/route_r4.rst`
 records the run.
 
@@ -42,13 +43,6 @@ Open points:
   (351 and 328 ps, repeaters on the capture bus to the crossbar), 1 at TT.
 - `clocks`: 4 of 13,144 clock pins over the 60 ps clock slew limit at TT
   (67.8 ps), on one leaf of the west clock subtree; SS and FF pass.
-- `routing`: the router and the ECO ended with no marker, but the sign-off's
-  routing check finds metal spacing, end-of-line and minimum-width markers
-  on M2 and M3 in the west strip of the block (tile runs under
-  `build/signoff/srd/routing`); its cause is not found, and the check had
-  not ended.
-- `record`: no `runs/signoff.csv` yet, since the whole run with `--record`
-  had not ended.
 - The placed count is 93,949 standard cells, 1.9 times the 50,000 of the
   requirements, although three lanes is the smallest allowed lane count.
 - Three mutants survive the bench (runs/mutants.rst).
@@ -59,8 +53,10 @@ wake a netlist's gates on the bench's class writes to the interface, see
 `runs/README.rst`), setup and hold pass in both modes at every corner
 (`slack`), the DRC deck finds nothing that it judges on the 114 windows that it
 ran (`drc`), power and
-static IR drop are measured (`power`, `ir`), and the two router markers of
-R2 are gone with a gap between the stacked map banks.
+static IR drop are measured (`power`, `ir`), routing has no violation,
+open or short (`routing`; the two router markers of R2 are gone with a gap
+between the stacked map banks), and the run's figures are recorded
+(`record`, `runs/signoff.csv`).
 
 The project's own checks pass on the final design of R4 (`make own-checks
 VARIANT=r4`): scan shift through all 16 chains (16 passed), the four-state
@@ -69,8 +65,8 @@ delay and skew at both corners, and utilization and SLVT share.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, both modes, every corner | 0 ps | passes (sign-off); +15.0 ps in the flow's final timing | R4 |
-| Hold, both modes | 0 ps | passes (sign-off); +5.1 ps in the flow's final timing | R4 |
+| Setup, both modes, every corner | 0 ps | +15.0 ps (sign-off and the flow's final timing) | R4 |
+| Hold, both modes | 0 ps | +4.6 ps (sign-off); +5.1 ps in the flow's final timing | R4 |
 | Slew | 320 ps | 2 pins over at SS, worst 351 ps; 1 at TT | R4 |
 | Clock slew | 60 ps | 4 pins over at TT, worst 67.8 ps; SS and FF pass | R4 |
 | Insertion delay / skew, clk_ch | 350 ps / 80 ps | 333.4 ps / 56.9 ps slow, 235.3 ps / 50.7 ps fast (own script, extracted) | R4 |
@@ -83,7 +79,7 @@ delay and skew at both corners, and utilization and SLVT share.
 | Outline | 1.6 wide as tall | die 297.648 x 186.030 um, core 293.328 x 181.710 um | R4 |
 | Global-route overflow | none | 0 | R4 |
 | Router markers | none | 0 after routing and after the ECO | R4 |
-| Power, workload at TT | | passes (sign-off); 68.82 mW on R2's final netlist (`runs/route_r2.rst`) | R4 sign-off |
+| Power, workload at TT | | 68.83 mW (sign-off) | R4 sign-off |
 | Static IR drop | 3% | 1.83% VDD, 1.81% VSS (sign-off's ir logs) | R4 sign-off |
 | SLVT share | 35% of cells | 21.44% of standard cells | R4 |
 
