@@ -145,12 +145,8 @@ if {$skip} {
       dict set nets $name $net
     }
   }
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
+  # The nets of the router's markers lose their wires too, so that the
+  # router draws them again from their guides.
   foreach name $marker_names {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -158,6 +154,20 @@ if {$skip} {
     }
     dict set nets $name $net
   }
+  set destroyed 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  foreach name $marker_names {
+    if {[[$block findNet $name] getWire] ne "NULL"} {
+      error "net $name of the router's markers still has its wires"
+    }
+  }
+  puts "ECO nets whose wires were dropped: $destroyed"
   puts "ECO nets rerouted: [dict size $nets]"
   global_route -end_incremental
   global_connect
