@@ -98,8 +98,12 @@ if {$skip} {
 
   # Repair on the extracted wires
   global_route -start_incremental
-  # The margins leave room for wires that the reroute makes longer.
-  repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 100
+  # Repair only the slew and capacitance limits, without margins or a wire
+  # length bound, because every buffer that the ECO adds moves cells and
+  # wires that were clean. On run R5 the margins and the bound added 35
+  # buffers to a design with no such miss, and its router then stopped
+  # with DRT-1231 on a pin of a net that the ECO had not touched.
+  repair_design
   repair_timing -setup -setup_margin 0
   repair_timing -hold -hold_margin 5
   # A round of hold repair can leave a few endpoints (RSZ-0064), so a

@@ -88,4 +88,38 @@ foreach {inst x y orientation} $placements {
   odb::dbBox_create $inst $halo $halo $halo $halo
 }
 
+# Block routing in the slivers between abutted backs
+# Snapping to the M5 tracks leaves up to 0.432 um between two backs that
+# should touch. The global router counted the 0.142 um sliver beside sample
+# bank 2 as free, and run R5's detailed router left a short and a spacing
+# marker on an M4 wire that it threaded through it. The macros obstruct M1 to
+# M4, so the sliver is closed on those layers too.
+set tech [ord::get_db_tech]
+set slivers 0
+foreach left [concat $sample_banks $map_banks] {
+  foreach right [concat $sample_banks $map_banks] {
+    set a [$left getBBox]
+    set b [$right getBBox]
+    set gap [expr {[$b xMin] - [$a xMax]}]
+    set bottom [expr {max([$a yMin], [$b yMin])}]
+    set top [expr {min([$a yMax], [$b yMax])}]
+    if {$gap <= 0 || $gap > round(0.432 * $dbu) || $top <= $bottom} {
+      continue
+    }
+    foreach layer_name {M1 M2 M3 M4} {
+      odb::dbObstruction_create $block [$tech findLayer $layer_name] \
+        [$a xMax] $bottom [$b xMin] $top
+    }
+    incr slivers
+    set line [format "sliver %.3f um wide between %s and %s, blocked on M1 to M4 from y %.3f to %.3f" \
+      [expr {$gap / double($dbu)}] [$left getName] [$right getName] \
+      [expr {$bottom / double($dbu)}] [expr {$top / double($dbu)}]]
+    puts $line
+    set report [open [file join $report_dir macros.txt] a]
+    puts $report $line
+    close $report
+  }
+}
+puts "Routing blocked in $slivers slivers between macros"
+
 save_stage 2_3_macros
