@@ -187,16 +187,15 @@ if {$skip} {
   # again, at most three times.
   # The error carries only its code, so the router's log is kept in a file
   # to find the pin.
+  # tee expands its command as a list, without substitution, so the command
+  # is built as one.
   set router_log [file join $report_dir eco_route.log]
+  set router_command [list detailed_route \
+    -output_drc [file join $report_dir eco_drc.rpt] \
+    -droute_end_iter 10 \
+    -verbose 1]
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {
-      tee -file $router_log {
-        detailed_route \
-          -output_drc [file join $report_dir eco_drc.rpt] \
-          -droute_end_iter 10 \
-          -verbose 1
-      }
-    } message]} {
+    if {![catch {tee -file $router_log $router_command} message]} {
       break
     }
     set channel [open $router_log]
