@@ -76,6 +76,61 @@ proc marker_nets {file} {
 lassign [marker_nets [file join $report_dir route_drc.rpt]] markers marker_names
 puts "Router markers after detailed route: $markers, on [llength $marker_names] nets"
 
+# Load pins that miss the slew limit, from the checker's report
+proc slew_violators {} {
+  tee -quiet -variable text [list report_check_types -max_slew -violators]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line whole name]} {
+      dict set pins $name 1
+    }
+  }
+  set count [sta::max_slew_violation_count]
+  if {$count > 0 && [dict size $pins] == 0} {
+    error "$count slew misses are counted but none was read from report_check_types"
+  }
+  return [dict keys $pins]
+}
+
+# Swap the drivers of slew misses to the next faster Vt
+# The flavors of a cell share its footprint and pin shapes, so its wires stay
+# valid. Returns the number of swaps, or -1 when a driver has no faster
+# flavor or its load pin cannot be found.
+proc swap_slew_drivers {} {
+  set swaps 0
+  foreach round {1 2} {
+    set drivers {}
+    foreach name [slew_violators] {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      if {[llength $pin] != 1} {
+        puts "No single pin matches $name"
+        return -1
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        dict set drivers [get_full_name $driver] $driver
+      }
+    }
+    dict for {name driver} $drivers {
+      set inst [get_cells -of_objects $driver]
+      set master [get_property $inst ref_name]
+      if {[regexp {^(.*_ASAP7_75t_)R$} $master whole stem]} {
+        set faster ${stem}L
+      } elseif {[regexp {^(.*_ASAP7_75t_)L$} $master whole stem]} {
+        set faster ${stem}SL
+      } else {
+        puts "The driver $name ($master) has no faster flavor"
+        return -1
+      }
+      if {![replace_cell $inst $faster]} {
+        error "replace_cell refused $faster for [get_full_name $inst] ($master)"
+      }
+      puts "Driver $name: $master swapped to $faster"
+      incr swaps
+    }
+  }
+  return $swaps
+}
+
 set skip [expr {[info exists ::env(ECO_SKIP)] && $::env(ECO_SKIP) eq "1"}]
 if {$skip} {
   # Run R5's ECO stopped with DRT-1231 in the router's third pass, after 40
@@ -84,6 +139,19 @@ if {$skip} {
   puts "ECO skipped (ECO_SKIP=1): the routed database passes unchanged, with the misses above"
   timing_misses
 } elseif {[timing_misses] || $markers > 0} {
+  # Mend slew misses by faster flavors first
+  # Run R6's routed design missed the slew limit by 0.3 ps at two loads of
+  # one net, and its ECO router, rerouting five buffers, stopped with
+  # DRT-1231 on a pin of a net that the ECO had not touched. A swap needs no
+  # router, so the rest of the ECO runs only if misses remain.
+  set swaps [swap_slew_drivers]
+  puts "Vt swaps for slew misses: $swaps"
+  set reroute [expr {$markers > 0 || $swaps <= 0 || [timing_misses]}]
+  if {!$reroute} {
+    puts "ECO mended every miss by Vt swaps alone: no cell moved and no wire changed"
+  }
+}
+if {!$skip && [info exists reroute] && $reroute} {
   # Remember each cell's master and each net's pins
   set masters {}
   foreach inst [$block getInsts] {
@@ -229,7 +297,7 @@ if {$skip} {
   report_worst_slack -max
   report_worst_slack -min
   report_tns
-} else {
+} elseif {!$skip && ![info exists reroute]} {
   puts "No timing miss to repair: the routed database passes unchanged"
 }
 
