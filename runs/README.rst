@@ -38,7 +38,11 @@ made that netlist stale. R4 is built from 5bc00ee with the scripts of
 signoff`` in a fresh clone of e2935a9 (the register-name RTL, wires held
 to 100 um); its ECO stage stopped with DRT-1231, and the run went on at
 a07679e with ``ECO_SKIP=1``, which passes the routed database through that
-stage unchanged.
+stage unchanged. R6 is ``make signoff`` in a fresh clone of b5ff981 (the
+macro slivers closed to routing); its ECO stage stopped twice and went on,
+in the same clone, at 98c5693 and then at 88080f8, which changed only the
+ECO script, and its sign-off ran at e98323c, which changed only
+``signoff/pending``.
 
 =====  ===========  ===============  ======  ======  ======  =====  ========  ==========  =========
 Run    Commit       Stage            WNS     TNS     Hold    Over-  Router    Cells       Cell area
@@ -63,12 +67,16 @@ R5     a07679e      global route     +5.1    0       +10.1   0
 R5                  detailed route   -0.9    -0.9    +3.3            2
 R5                  ECO stopped
 R5                  final, no ECO    -0.9    -0.9    +3.3    0      2         94,384      12,725
+R6     b5ff981,     tree             +15.8   0       +8.5                     93,312
+R6     98c5693,     global route     +5.1    0       +10.1   0
+R6     88080f8      detailed route   +11.9   0       +2.0            0
+R6                  ECO, final       +11.9   0       +2.0    0      0         94,399      12,728
 =====  ===========  ===============  ======  ======  ======  =====  ========  ==========  =========
 
 Figures at the tree and global route are on estimated wires, those after
 detailed route on extracted ones. R1's cell count and area are at the tree
 (project's target script). ``route_r2.rst`` records R2, ``route_r4.rst``
-R4, ``route_r5.rst`` R5, and
+R4, ``route_r5.rst`` R5, ``route_r6.rst`` R6, and
 ``clock_tree.rst`` the change of the tree between R1 and R2.
 
 RTL freeze

@@ -12,7 +12,8 @@ two, which no input sequence can tell apart from the design. The sign-off
 of run R5, on the register-name RTL of eefa6b7 with the bench of f8f3277,
 passed the mutants group with the same two survivors, 3
 (``rtl/srd_llr_out.sv`` line 169) and 97 (``rtl/srd_lane_front.sv`` line
-323).
+323). The sign-off of run R6 numbers the second one 98, with the same change
+at the same line, and passed with 29 of 30 and 19 of 20 caught.
 
 Run M5
 ------
