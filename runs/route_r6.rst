@@ -12,8 +12,10 @@ the clock uncertainty, from the flow's own timing unless it says sign-off.
 The run stopped twice in its ECO stage, and each time the same command
 went on in the same clone after a commit that changed only
 ``flow/scripts/eco.tcl``. No stage before the ECO reads that file, so the
-stage hashes kept synthesis to detailed routing as built at b5ff981, and
-a clean checkout of the last commit, 88080f8, rebuilds the same databases.
+stage hashes kept synthesis to detailed routing as built at b5ff981. A
+clean checkout of 88080f8 should rebuild the same databases, but that has
+not been run. The sign-off ran at e98323c, which changed only
+``signoff/pending``.
 
 Macro slivers
 -------------
