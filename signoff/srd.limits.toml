@@ -94,3 +94,10 @@ load_ff = 5
 figure = "pass_cycle_margin"
 value = "36864 / bench_lanes + 200 - bench_pass_cycles"
 min = 0
+
+# outline fixed at RTL freeze: 1.6:1 rectangle at 46% starting utilization,
+# die 297.216 x 185.760 um (55,210.8 um2)
+[[goal]]
+figure = "die_area_um2"
+min = 55200
+max = 55220
