@@ -340,6 +340,13 @@ clk_fab    2.5 ns      75 / 8 ps                 AHB-Lite slave, registers
 
 The clocks are asynchronous to each other.
 
+The block must keep at least 5 ps of hold slack at the fast corner, in both
+the functional and the scan shift mode, beyond the hold uncertainty above.
+The SoC places two copies and times them flat from its own clock tree, where
+a block's inner hold paths read a few ps worse than in the block alone,
+because the SoC's tree and its parasitics at the clock ports differ from the
+ones the block was closed with.
+
 ``rst_ch_n`` is asserted asynchronously and released through a 2-flop reset
 synchronizer, so the channel logic acts normally from the third rising edge
 of ``clk_ch`` after ``rst_ch_n`` rises. ``rst_fab_n`` is the bus's HRESETn,

@@ -17,8 +17,9 @@ run() {
   local name=$1
   local script=$2
   local corner=${3:-slow}
+  local mode=${4:-func}
   echo "running $name on $stage"
-  if env STAGE="$stage" CORNER="$corner" NUM_CORES="$threads" FLOW_VARIANT="$variant" \
+  if env STAGE="$stage" CORNER="$corner" MODE="$mode" NUM_CORES="$threads" FLOW_VARIANT="$variant" \
       timeout 1800 openroad -no_init -exit "$script" > "$logs/$name.log" 2>&1 \
       && grep -qx 'CHECK PASS' "$logs/$name.log"; then
     echo "pass  $name after $(( $(date +%s) - start )) s"
@@ -34,10 +35,12 @@ run() {
 command -v openroad > /dev/null || { echo "targets: openroad is missing"; exit 1; }
 mkdir -p "$logs"
 
-# Measure the clocks at each corner, then the areas and the Vt mix
+# Measure the clocks at each corner, then the areas, the Vt mix and the hold margin
 run clock_slow flow/scripts/clock_report.tcl slow
 run clock_fast flow/scripts/clock_report.tcl fast
 run targets flow/scripts/targets.tcl
+run hold_func flow/scripts/hold_margin.tcl fast func
+run hold_shift flow/scripts/hold_margin.tcl fast shift
 
 echo "targets: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 3 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 5 ]

@@ -15,10 +15,16 @@ macros in one row along the south edge.
 
 ## Status
 
-The design is **signed off**: run R6's `signoff run signoff/srd.toml -D
-variant=r6 --record` gave SIGNOFF PASS, with 28 groups passed and frozen,
-antenna, rebuilt, levels, faults and record not applicable, and the
-project's own checks passed beside it. `signoff/pending` has no row.
+The design is **not yet signed off in one run**. Run R6's `signoff run
+signoff/srd.toml -D variant=r6 --record` gave SIGNOFF PASS, with 28 groups
+passed and frozen, antenna, rebuilt, levels, faults and record not
+applicable, and the project's own checks passed beside it, but R6 was not
+one uninterrupted `make signoff` of one commit (see below). The design
+counts as signed off only when such a run from a clean checkout gives
+SIGNOFF PASS with nothing pending and the own checks pass. Since R6 the
+locked limits also hold the die area (55,200 to 55,220 um2), and the block
+keeps 5 ps of hold at the fast corner (specification, Clocks and resets),
+which R6 misses with 3.12 ps.
 
 R6 is `make signoff VARIANT=r6` in a fresh clone of commit b5ff981 with an
 empty `build/`. It stopped twice in its ECO stage, and each time the same
