@@ -27,9 +27,16 @@ detailed_placement
 global_route -end_incremental
 
 # Repair setup and hold on the routed wires
+# The margins cover the change from these estimates to the extracted wires.
+# On run R6 the worst hold fell from +10.1 ps here to +3.1 ps extracted at the
+# fast corner, because the extracted clock branches are 10 to 15 ps faster
+# than estimated and not evenly so, while the data paths changed by under
+# 1 ps. A hold margin of 16 ps leaves the 5 ps target with about 3 ps to
+# spare. The setup margin of 10 ps keeps the single path that set run R6's
+# setup figure (+11.9 ps after routing, +5.1 ps here) clear of it.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 16
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental \
