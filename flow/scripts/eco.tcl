@@ -17,15 +17,24 @@ set_thread_count 12
 read_spef -corner slow [file join $stage_dir 5_2_route.spef]
 read_spef -corner fast [file join $stage_dir 5_2_route.spef]
 
+# Hold target
+# The SoC times two copies flat from its own tree, where a block's inner hold
+# reads a few ps worse than alone, so the block keeps 5 ps of hold at the fast
+# corner. With both corners loaded this session reads hold about 1 ps below
+# the sign-off's single-corner figure (run R6: +2.0 against +3.1 ps), so the
+# target here is the same 5 ps, and the repair aims 2 ps above it.
+set hold_target 5.0
+set hold_repair_margin 7.0
+
 # Count the misses
 proc timing_misses {} {
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
   set slews [sta::max_slew_violation_count]
   set caps [sta::max_capacitance_violation_count]
-  puts [format "Worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capacitance misses" \
-    [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] $slews $caps]
-  return [expr {$setup < 0 || $hold < 0 || $slews > 0 || $caps > 0}]
+  puts [format "Worst setup %.1f ps, worst hold %.1f ps (target %.1f ps), %d slew and %d capacitance misses" \
+    [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] $::hold_target $slews $caps]
+  return [expr {$setup < 0 || [sta::time_sta_ui $hold] < $::hold_target || $slews > 0 || $caps > 0}]
 }
 puts "Before the ECO"
 report_worst_slack -max
@@ -131,6 +140,44 @@ proc swap_slew_drivers {} {
   return $swaps
 }
 
+# Signal nets of the cells beside a set of cells
+# A cell counts as beside another when its outline lies within the given
+# distance sideways and one row up or down. Clock and supply nets keep their
+# wires.
+proc neighbour_nets {block insts distance} {
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($distance * $dbu)}]
+  set row [expr {round($::row_height * $dbu)}]
+  set boxes {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $row}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $row}]]
+  }
+  set nets {}
+  foreach other [$block getInsts] {
+    if {[[$other getMaster] isBlock]} {
+      continue
+    }
+    set box [$other getBBox]
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        dict set nets [$net getName] $net
+      }
+      break
+    }
+  }
+  return $nets
+}
+
 set skip [expr {[info exists ::env(ECO_SKIP)] && $::env(ECO_SKIP) eq "1"}]
 if {$skip} {
   # Run R5's ECO stopped with DRT-1231 in the router's third pass, after 40
@@ -173,11 +220,11 @@ if {!$skip && [info exists reroute] && $reroute} {
   # with DRT-1231 on a pin of a net that the ECO had not touched.
   repair_design
   repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin $hold_repair_margin
   # A round of hold repair can leave a few endpoints (RSZ-0064), so a
   # second round takes what the first left; it changes nothing on a clean
   # design.
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin $hold_repair_margin
 
   # Legalize only the new and resized cells
   # Every other cell is locked, so its wires stay valid.
@@ -192,7 +239,22 @@ if {!$skip && [info exists reroute] && $reroute} {
       lappend locked $inst
     }
   }
+  # Keep two sites free beside each new or resized cell
+  # Abutted to a routed cell, a new cell's pins sit next to the vias and M2
+  # wires of its neighbour's pins. On run R6 the ECO router met 28 M1 and 55
+  # M2 spacing markers around five new cells that it could not clear in two
+  # passes.
+  set padded {}
+  foreach inst $changed {
+    lappend padded [get_cells [string map {[ \[ ] \]} [$inst getName]]]
+  }
+  if {[llength $padded] > 0} {
+    set_placement_padding -instances $padded -left 2 -right 2
+  }
   detailed_placement
+  if {[llength $padded] > 0} {
+    set_placement_padding -instances $padded -left 0 -right 0
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -217,6 +279,15 @@ if {!$skip && [info exists reroute] && $reroute} {
       dict set nets $name $net
     }
   }
+  # Route the nets of the cells beside them afresh as well
+  # Both ECOs that rerouted on this block (runs R5 and R6) stopped with
+  # DRT-1231 on a pin whose wire the router had kept, in a pass that ripped up
+  # wires near the new cells. Nets routed afresh take their access points from
+  # this session's pin access.
+  set beside [neighbour_nets $block $changed 1.0]
+  puts "ECO nets of cells beside the changed ones: [dict size $beside]"
+  set nets [dict merge $nets $beside]
+
   # The nets of the router's markers lose their wires too, so that the
   # router draws them again from their guides.
   foreach name $marker_names {
@@ -278,10 +349,13 @@ if {!$skip && [info exists reroute] && $reroute} {
       error "ECO routing failed on pin $pin, which has no net in the database: $message"
     }
     set net [$iterm getNet]
-    puts "Router attempt $attempt stopped at pin $pin: rerouting net [$net getName] as well"
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    set more [dict merge [dict create [$net getName] $net] [neighbour_nets $block [list [$iterm getInst]] 2.0]]
+    puts "Router attempt $attempt stopped at pin $pin: rerouting net [$net getName] and [expr {[dict size $more] - 1}] nets beside it as well"
+    dict for {name other} $more {
+      set wire [$other getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
     }
     global_route -start_incremental
     global_route -end_incremental
