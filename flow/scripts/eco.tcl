@@ -41,25 +41,12 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Pins of a net, for finding the nets that the repair changed
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
 # Nets that the router's last markers name
 # The route stage writes its markers to route_drc.rpt, one 'violation type'
 # line and one 'srcs' line each. On the routed database of commit e2935a9 the
 # router ended with a short and a spacing marker on one M4 wire, in the gap
-# between sample bank 2 and the map bank above it. Rerouting those nets
-# from their guides clears such markers; a marker that names no net counts
-# as a miss all the same, so that the router runs.
+# between sample bank 2 and the map bank above it. Every marker counts as a
+# miss, so that the router runs.
 proc marker_nets {file} {
   if {![file exists $file]} {
     error "the router's report $file is missing"
@@ -140,44 +127,6 @@ proc swap_slew_drivers {} {
   return $swaps
 }
 
-# Signal nets of the cells beside a set of cells
-# A cell counts as beside another when its outline lies within the given
-# distance sideways and one row up or down. Clock and supply nets keep their
-# wires.
-proc neighbour_nets {block insts distance} {
-  set dbu [$block getDbUnitsPerMicron]
-  set reach [expr {round($distance * $dbu)}]
-  set row [expr {round($::row_height * $dbu)}]
-  set boxes {}
-  foreach inst $insts {
-    set box [$inst getBBox]
-    lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $row}] \
-      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $row}]]
-  }
-  set nets {}
-  foreach other [$block getInsts] {
-    if {[[$other getMaster] isBlock]} {
-      continue
-    }
-    set box [$other getBBox]
-    foreach area $boxes {
-      lassign $area x0 y0 x1 y1
-      if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} {
-        continue
-      }
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
-          continue
-        }
-        dict set nets [$net getName] $net
-      }
-      break
-    }
-  }
-  return $nets
-}
-
 set skip [expr {[info exists ::env(ECO_SKIP)] && $::env(ECO_SKIP) eq "1"}]
 if {$skip} {
   # Run R5's ECO stopped with DRT-1231 in the router's third pass, after 40
@@ -199,16 +148,10 @@ if {$skip} {
   }
 }
 if {!$skip && [info exists reroute] && $reroute} {
-  # Remember each cell's master and each net's pins
+  # Remember each cell's master
   set masters {}
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  set pins_before {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      dict set pins_before [$net getName] [net_pins $net]
-    }
   }
 
   # Repair on the extracted wires
@@ -227,7 +170,7 @@ if {!$skip && [info exists reroute] && $reroute} {
   repair_timing -hold -hold_margin $hold_repair_margin
 
   # Legalize only the new and resized cells
-  # Every other cell is locked, so its wires stay valid.
+  # Every other cell is locked, so the global routes of its nets stay valid.
   set changed {}
   set locked {}
   foreach inst [$block getInsts] {
@@ -239,133 +182,55 @@ if {!$skip && [info exists reroute] && $reroute} {
       lappend locked $inst
     }
   }
-  # Keep two sites free beside each new or resized cell
-  # Abutted to a routed cell, a new cell's pins sit next to the vias and M2
-  # wires of its neighbour's pins. On run R6 the ECO router met 28 M1 and 55
-  # M2 spacing markers around five new cells that it could not clear in two
-  # passes.
-  set padded {}
-  foreach inst $changed {
-    lappend padded [get_cells [string map {[ \[ ] \]} [$inst getName]]]
-  }
-  if {[llength $padded] > 0} {
-    set_placement_padding -instances $padded -left 2 -right 2
-  }
   detailed_placement
-  if {[llength $padded] > 0} {
-    set_placement_padding -instances $padded -left 0 -right 0
-  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
   puts "ECO cells new or resized: [llength $changed]"
 
-  # Drop the wires of every net whose pins changed or moved
-  set nets {}
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
+  # Route every net again from its guides
+  # The router cannot take over the route stage's wires here. On runs R5 and
+  # R6 and in trial T1 on R6's database, it recomputed pin access for every
+  # cell, kept the other wires, and its first pass over the die reported 80
+  # to 128 markers at the same point of the pass, with or without the nets
+  # beside the new cells rerouted. Both ECOs that got that far then stopped
+  # in the third pass with DRT-1231 on the pin of a kept wire. A pass over
+  # the routed die takes 20 minutes, as long as one of the route stage's
+  # passes, so the ECO drops every wire and routes as the route stage does.
+  global_route -end_incremental
+  global_connect
+  set dropped 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
       continue
     }
-    set name [$net getName]
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-      dict set nets $name $net
-    }
-  }
-  # Route the nets of the cells beside them afresh as well
-  # Both ECOs that rerouted on this block (runs R5 and R6) stopped with
-  # DRT-1231 on a pin whose wire the router had kept, in a pass that ripped up
-  # wires near the new cells. Nets routed afresh take their access points from
-  # this session's pin access.
-  set beside [neighbour_nets $block $changed 1.0]
-  puts "ECO nets of cells beside the changed ones: [dict size $beside]"
-  set nets [dict merge $nets $beside]
-
-  # The nets of the router's markers lose their wires too, so that the
-  # router draws them again from their guides.
-  foreach name $marker_names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "the router's marker names net $name, which the database does not hold"
-    }
-    dict set nets $name $net
-  }
-  set destroyed 0
-  dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
-      incr destroyed
+      incr dropped
     }
   }
-  foreach name $marker_names {
-    if {[[$block findNet $name] getWire] ne "NULL"} {
-      error "net $name of the router's markers still has its wires"
-    }
-  }
-  puts "ECO nets whose wires were dropped: $destroyed"
-  puts "ECO nets rerouted: [dict size $nets]"
-  global_route -end_incremental
-  global_connect
-
-  # Route the changed nets
-  # Ten iterations are enough: on run R2 the markers fell to the two that the
-  # floorplan causes by the fourth, and each further iteration over the whole
-  # routed block took a minute.
-  # The router can stop with DRT-1231 (a pin without an access point) on a
-  # net that the ECO did not touch: run R5's ECO stopped so on
-  # gen_lane[1].u_lane/u_residual/flags_partial[4]$_DFF_P_/SE in its third
-  # pass. The net of that pin then loses its wires too, and the router runs
-  # again, at most three times.
-  # The error carries only its code, so the router's log is kept in a file
-  # to find the pin.
-  # tee expands its command as a list, without substitution, so the command
-  # is built as one.
-  set router_log [file join $report_dir eco_route.log]
-  set router_command [list detailed_route \
+  puts "ECO nets whose wires were dropped: $dropped"
+  set route_arguments [list \
     -output_drc [file join $report_dir eco_drc.rpt] \
-    -droute_end_iter 10 \
+    -droute_end_iter 64 \
+    -drc_report_iter_step 10 \
     -verbose 1]
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {tee -file $router_log $router_command} message]} {
+  detailed_route {*}$route_arguments
+  for {set round 1} {$round <= 3} {incr round} {
+    if {[check_antennas] == 0} {
       break
     }
-    set channel [open $router_log]
-    set text [read $channel]
-    close $channel
-    if {$attempt >= 3 || $message ne "DRT-1231"
-        || ![regexp {Pin (\S+) does not have access point} $text whole pin]} {
-      error "ECO routing failed: $message"
-    }
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "ECO routing failed on pin $pin, which has no net in the database: $message"
-    }
-    set net [$iterm getNet]
-    set more [dict merge [dict create [$net getName] $net] [neighbour_nets $block [list [$iterm getInst]] 2.0]]
-    puts "Router attempt $attempt stopped at pin $pin: rerouting net [$net getName] and [expr {[dict size $more] - 1}] nets beside it as well"
-    dict for {name other} $more {
-      set wire [$other getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    global_route -start_incremental
-    global_route -end_incremental
+    puts "Antenna repair, round $round"
+    repair_antennas
+    detailed_route {*}$route_arguments
   }
   check_antennas -report_file [file join $report_dir eco_antennas.txt]
   if {![design_is_routed]} {
     error "the ECO left unrouted nets"
   }
 
-  # Time the result on estimated wires for the changed nets
+  # Time the result on the route stage's parasitics
   # The final stage extracts the whole design again.
   puts "After the ECO"
   report_worst_slack -max
