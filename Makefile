@@ -135,21 +135,67 @@ picture: $(GDS)
 	$(PYTHON_EXE) flow/scripts/gds_image.py $(GDS) $(REPORTS)/layout.png
 
 # Hand-off views
-# Each corner is written in a session of its own, because with both corners
-# loaded the fast view gets the slow clock-to-output. The slow session also
-# writes the abstract.
-VIEWS := $(FINAL)/views
+# Everything that a top needs goes into one folder, which a manifest lists.
+# Each corner's Liberty is written in a session of its own, because with both
+# corners loaded the fast view gets the slow clock-to-output. The slow session
+# also writes the abstract.
+HANDOFF := $(FINAL)/handoff
 VIEW_INPUTS := $(DB)/6_final.odb flow/scripts/views.tcl $(SCRIPT_COMMON) constraints/srd.sdc
+CORNERS := slow fast
+MODES := func shift
+HANDOFF_FILES := srd.gds srd.lef $(foreach corner,$(CORNERS),srd_$(corner).lib) srd.v srd_power.v srd.spef \
+  $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),srd_$(mode)_$(corner).sdc)) \
+  $(foreach corner,$(CORNERS),clock_$(corner).txt)
 
-$(VIEWS)/srd.lef $(VIEWS)/srd_slow.lib &: $(VIEW_INPUTS)
+$(HANDOFF)/srd.lef $(HANDOFF)/srd_slow.lib &: $(VIEW_INPUTS)
 	@mkdir -p $(LOGS)
-	CORNER=slow VIEWS_DIR=$(VIEWS) $(OPENROAD) -no_init -exit flow/scripts/views.tcl 2>&1 | tee $(LOGS)/views_slow.log
+	CORNER=slow VIEWS_DIR=$(HANDOFF) $(OPENROAD) -no_init -exit flow/scripts/views.tcl 2>&1 | tee $(LOGS)/views_slow.log
 
-$(VIEWS)/srd_fast.lib: $(VIEW_INPUTS)
+$(HANDOFF)/srd_fast.lib: $(VIEW_INPUTS)
 	@mkdir -p $(LOGS)
-	CORNER=fast VIEWS_DIR=$(VIEWS) $(OPENROAD) -no_init -exit flow/scripts/views.tcl 2>&1 | tee $(LOGS)/views_fast.log
+	CORNER=fast VIEWS_DIR=$(HANDOFF) $(OPENROAD) -no_init -exit flow/scripts/views.tcl 2>&1 | tee $(LOGS)/views_fast.log
 
-views: $(VIEWS)/srd.lef $(VIEWS)/srd_slow.lib $(VIEWS)/srd_fast.lib $(GDS)
+# Resolve each mode's port budgets at each corner
+$(HANDOFF)/srd_func_%.sdc: $(DB)/6_final.odb flow/scripts/mode_sdc.tcl $(SCRIPT_COMMON) constraints/srd.sdc
+	@mkdir -p $(LOGS)
+	MODE=func CORNER=$* SDC_OUT=$@ $(OPENROAD) -no_init -exit flow/scripts/mode_sdc.tcl 2>&1 | tee $(LOGS)/sdc_func_$*.log
+
+$(HANDOFF)/srd_shift_%.sdc: $(DB)/6_final.odb flow/scripts/mode_sdc.tcl $(SCRIPT_COMMON) constraints/srd_shift.sdc
+	@mkdir -p $(LOGS)
+	MODE=shift CORNER=$* SDC_OUT=$@ $(OPENROAD) -no_init -exit flow/scripts/mode_sdc.tcl 2>&1 | tee $(LOGS)/sdc_shift_$*.log
+
+# Measure the clock trees at each corner
+# A report whose limits fail is still handed off, so only a report without its
+# verdict line stops the build.
+$(REPORTS)/clock_%.txt: $(DB)/6_final.odb flow/scripts/clock_report.tcl $(SCRIPT_COMMON) constraints/srd.sdc
+	@mkdir -p $(LOGS)
+	CORNER=$* $(OPENROAD) -no_init -exit flow/scripts/clock_report.tcl > $(LOGS)/clock_$*.log 2>&1 || true
+	grep -E '^CHECK (PASS|FAIL)' $@
+
+$(HANDOFF)/clock_%.txt: $(REPORTS)/clock_%.txt
+	cp $< $@
+
+# Copy the layout, the netlists and the parasitics
+$(HANDOFF)/srd.gds: $(GDS)
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/srd.v: $(DB)/6_final.odb
+	@mkdir -p $(HANDOFF)
+	cp $(FINAL)/6_final.v $@
+
+$(HANDOFF)/srd_power.v: $(DB)/6_final.odb
+	@mkdir -p $(HANDOFF)
+	cp $(FINAL)/6_final_power.v $@
+
+$(HANDOFF)/srd.spef: $(DB)/6_final.odb
+	@mkdir -p $(HANDOFF)
+	cp $(FINAL)/6_final.spef $@
+
+$(HANDOFF)/MANIFEST.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) flow/scripts/manifest.sh
+	bash flow/scripts/manifest.sh $(HANDOFF) $(HANDOFF_FILES)
+
+views: $(HANDOFF)/MANIFEST.txt
 
 # Reports on the placed database
 $(STAMPS)/report.hash: $(DB)/3_3_repair.odb FORCE
