@@ -80,8 +80,17 @@ read_db $database
 record "libraries    $library_corner cells, fakeram views"
 
 # Read the constraints on the built tree
+# The driving cells are held back until the clock ports' first loads have been
+# timed without them (see the driver line below).
 set ::clock_tree_built 1
+set held_drivers {}
+rename ::set_driving_cell ::report_set_driving_cell
+proc ::set_driving_cell {args} {
+  lappend ::held_drivers $args
+}
 read_flow_constraints
+rename ::set_driving_cell {}
+rename ::report_set_driving_cell ::set_driving_cell
 set_propagated_clock [all_clocks]
 
 # Read the stage's parasitics, or estimate them
@@ -95,6 +104,34 @@ if {[file exists $spef]} {
   estimate_parasitics -placement
   record "parasitics   estimated from placement, no $spef"
 }
+
+# Find the latest arrival at the first cells of each clock tree
+proc first_stage_arrival {name} {
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  set latest ""
+  foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+    if {[get_property $pin direction] eq "input"} {
+      set arrival [get_property $pin arrival_max_rise]
+      if {[string is double -strict $arrival] && abs($arrival) < 1e9} {
+        set latest [expr {$latest eq "" ? $arrival : max($latest, $arrival)}]
+      }
+    }
+  }
+  return $latest
+}
+
+# Time the first stage without and with the port drivers
+# Every arrival of this report counts the driver. A timing model written
+# without input drivers starts at the bare port, so the driver's share is
+# given apart: the first stage's arrival with the driver less that without.
+set bare {}
+foreach name $clock_names {
+  dict set bare $name [first_stage_arrival $name]
+}
+foreach arguments $held_drivers {
+  set_driving_cell {*}$arguments
+}
+record "drivers      [llength $held_drivers] set_driving_cell command(s) of the constraints"
 record "arrivals     late arrival of the rising edge at each clock pin, from the clock port, with the late derate"
 record "skew         latest less earliest of these arrivals, so the early and late derates do not widen it"
 record [format "limits       insertion delay %.0f ps, skew %.0f ps" $insertion_limit $skew_limit]
@@ -198,6 +235,13 @@ foreach name $clock_names {
     result 0 "$name reaches no register or SRAM clock pin"
     record ""
     continue
+  }
+  set driven [first_stage_arrival $name]
+  if {$driven eq "" || [dict get $bare $name] eq ""} {
+    result 0 "$name has no arrival at the first cells of its tree"
+  } else {
+    record [format "%-10s %8.1f ps, the port driver's share of every arrival below (first stage %.1f ps, %.1f ps without the driver)" \
+      driver [expr {$driven - [dict get $bare $name]}] $driven [dict get $bare $name]]
   }
   record [format "%-10s %6s %8s %8s %8s %8s" sinks count "min ps" "max ps" "mean ps" "skew ps"]
   record [summary registers [lsearch -all -inline -exact -index 1 $entries register]]
