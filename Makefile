@@ -175,6 +175,9 @@ $(REPORTS)/clock_%.txt: $(DB)/6_final.odb flow/scripts/clock_report.tcl $(SCRIPT
 $(HANDOFF)/clock_%.txt: $(REPORTS)/clock_%.txt
 	cp $< $@
 
+# Keep the reports, which make would take for intermediate files
+.SECONDARY: $(foreach corner,$(CORNERS),$(REPORTS)/clock_$(corner).txt)
+
 # Copy the layout, the netlists and the parasitics
 $(HANDOFF)/srd.gds: $(GDS)
 	@mkdir -p $(HANDOFF)
