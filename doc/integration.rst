@@ -39,8 +39,8 @@ cap_*                          360 ps input              clk_ch
 llr_ready                      450 ps input              clk_ch
 llr_valid, llr_data            450 ps output             clk_ch
 ahb_* inputs, rst_fab_n        1.1 ns input              clk_fab
-ahb_hrdata, hreadyout, hresp,  1.1 ns output             clk_fab
-irq
+ahb_hrdata, ahb_hreadyout,     1.1 ns output             clk_fab
+ahb_hresp, irq
 scan_in, scan_out (shift)      3 ns                      either clock at
                                                          10 ns
 =============================  ========================  ==================
@@ -93,3 +93,71 @@ registers directly, so hold it steady for a whole shift cycle around each
 change (the shift constraints give it half a shift period). Because the
 ASAP7 scan flop has only an inverted output, a chain may invert the data it shifts, and the chain length and
 inversion are listed in the scan report of the build.
+
+Hand-off views
+--------------
+
+``make views`` writes every view of the final design into
+``build/flow/VARIANT/handoff``, with a manifest (``MANIFEST.txt``) that
+gives each file's corner, mode and checksum. Slow is SS at 0.63 V and 100 C,
+fast is FF.
+
+=====================  ======  ======  ==========================================
+File                   Corner  Mode    Content
+=====================  ======  ======  ==========================================
+srd.gds                                layout
+srd.lef                                abstract
+srd_slow.lib           slow    func    timing model
+srd_fast.lib           fast    func    timing model
+srd.v                                  netlist without supply pins
+srd_power.v                            netlist with supply pins
+srd.spef                               extracted parasitics
+srd_func_slow.sdc      slow    func    constraints
+srd_func_fast.sdc      fast    func    constraints
+srd_shift_slow.sdc     slow    shift   constraints
+srd_shift_fast.sdc     fast    shift   constraints
+clock_slow.txt         slow            insertion delay and skew of both clocks
+clock_fast.txt         fast            insertion delay and skew of both clocks
+=====================  ======  ======  ==========================================
+
+The timing models are written without input drivers, so your tool adds the
+driver of each port once. Their clock tree paths carry no derate. The clock
+reports count the BUFx8 that drives each clock port, and give its share on a
+line of its own, as the arrival at the first cells of the tree with the driver
+less that without it.
+
+Each constraint file stands alone, with the port budgets of the table above
+resolved at its corner. The clock arrival at the reference register (late
+for ``-max``, early for ``-min``) is added to every input delay and taken
+from every output delay, and the file names the registers and arrivals that
+it used.
+
+``tests/views/run.sh`` checks the folder against this page and the interface
+description. It checks that:
+
+- the abstract is the size of the die, has every port of the RTL once with
+  the direction, edge and layer of the port tables, has its supply pins on M9
+  only, and obstructs M1 to M7 over the core,
+- each Liberty has every port, clocks ``clk_ch`` and ``clk_fab``, setup and
+  hold arcs at every clocked input and a clock-to-output arc at every
+  clocked output (the sign-off configuration's constant outputs and unread
+  input excepted),
+- at the slow corner, every setup arc plus its input budget and every
+  clock-to-output arc plus its output budget fits in the period, and at the
+  fast corner every hold arc is met by an input delay of 0. Each takes the
+  worst value of the arc's table, and counts the mean sink arrival of the
+  clock report less its driver delay, because that is where the model's arcs
+  start,
+- the insertion delay of each clock report, less its driver delay, is within
+  10 ps of the Liberty's maximum clock tree path times the late derate (1.05)
+  at the same corner. The remainder is the slower edge that the driver gives
+  the first stage of the tree,
+- every constraint file sources nothing and has only numeric port delays,
+- the manifest lists every file of the folder with its current checksum.
+
+``tests/views/run.sh --self-test`` damages copies of the views in ``/tmp``
+(a pin moved into the die, a setup arc removed, a malformed rectangle in
+the abstract, a missing DEF and a Liberty cut short). It
+passes only if the checker accepts the views as built and refuses each copy
+with the failure that its damage must cause. ``make view-check`` runs both,
+and so do the own checks of ``make signoff``.

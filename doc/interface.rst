@@ -7,7 +7,7 @@ behind them is in the specification (``doc/specification.rst``).
 Ports
 -----
 
-West edge:
+West edge, pins on M4:
 
 ================== ====== ========= ======== ===================================
 Port               Width  Direction Clock    Function
@@ -27,7 +27,7 @@ scan_en            1      in                 scan shift enable
 test_mode          1      in                 test mode
 ================== ====== ========= ======== ===================================
 
-East edge:
+East edge, pins on M4:
 
 ================== ====== ========= ======== ===================================
 Port               Width  Direction Clock    Function
@@ -38,7 +38,7 @@ llr_ready          1      in        clk_ch   decoder takes the beat
 scan_out           16     out                scan chain outputs
 ================== ====== ========= ======== ===================================
 
-North edge (all on ``clk_fab``):
+North edge, pins on M5 (all on ``clk_fab``):
 
 ================== ====== ========= ===================================
 Port               Width  Direction Function

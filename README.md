@@ -116,8 +116,9 @@ pytest.
 | `make early` | `signoff run --early` on the placed database |
 | `make cts`, `make grt`, `make route`, `make final` | the clock tree, global route, detailed route and the ECO, fill and final stages |
 | `make gds` | streams the final layout |
-| `make views` | the hand-off views: LEF, SS and FF Liberty (the GDS, netlist, SPEF and SDC come from `make final`) |
-| `make own-checks` | the project's own checks on the final design: scan shift, four-state reset check, clock insertion delay and skew per corner, utilization and SLVT share |
+| `make views` | the hand-off folder `build/flow/VARIANT/handoff`: GDS, LEF, SS and FF Liberty, both netlists, SPEF, the constraints of each mode and corner, both clock reports and a manifest (the integration notes, section Hand-off views) |
+| `make view-check` | checks the hand-off views against the interface description and the port budgets |
+| `make own-checks` | the project's own checks on the final design: scan shift, four-state reset check, clock insertion delay and skew per corner, utilization and SLVT share, and the hand-off views |
 | `make signoff` | everything above from a clean checkout, then the whole `signoff run` (`ECO_SKIP=1` passes the routed database through the ECO stage unchanged) |
 | `make x-reset` | the four-state reset check in Icarus on the RTL |
 | `make scan-shift` | shifts a pattern through all 16 chains of the placed netlist |
