@@ -32,7 +32,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RTL := $(sort $(wildcard rtl/*.sv))
 SCRIPT_COMMON := flow/scripts/settings.tcl
 
-.PHONY: synth floorplan place cts grt route final gds picture views own-checks targets signoff report check clean FORCE bench bench-lanes model-test cases early ci x-reset scan-shift
+.PHONY: synth floorplan place cts grt route final gds picture views view-check own-checks targets signoff report check clean FORCE bench bench-lanes model-test cases early ci x-reset scan-shift
 
 synth: $(NETLIST)
 floorplan: $(DB)/2_6_power.odb
@@ -200,6 +200,11 @@ $(HANDOFF)/MANIFEST.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) flow/scripts/
 
 views: $(HANDOFF)/MANIFEST.txt
 
+# Check the hand-off views against the interface description
+view-check: views
+	bash tests/views/run.sh
+	bash tests/views/run.sh --self-test
+
 # Reports on the placed database
 $(STAMPS)/report.hash: $(DB)/3_3_repair.odb FORCE
 	$(call hash_inputs,report,$(DB)/3_3_repair.odb flow/scripts/report.tcl flow/scripts/layout_image.py $(SCRIPT_COMMON) constraints/srd.sdc)
@@ -240,7 +245,7 @@ early: $(DB)/3_3_repair.odb
 	$(SIGNOFF) run signoff/srd.toml --early $(DB)/3_3_repair.odb -j $(SIGNOFF_CORES) --out build/signoff/early
 
 # The project's own checks on the final design
-own-checks: $(GDS)
+own-checks: $(GDS) views
 	@failed=0; \
 	echo "Running the scan shift on the final database"; \
 	SCAN_DATABASE=$(DB)/6_final.odb bash tests/scan_shift/run.sh || failed=$$((failed + 1)); \
@@ -248,6 +253,10 @@ own-checks: $(GDS)
 	bash tests/x_reset/run.sh --netlist $(FINAL)/6_final.v || failed=$$((failed + 1)); \
 	echo "Checking the clock, utilization and Vt targets"; \
 	bash tests/targets/run.sh || failed=$$((failed + 1)); \
+	echo "Checking the hand-off views"; \
+	bash tests/views/run.sh || failed=$$((failed + 1)); \
+	echo "Damaging copies of the views, which the view check must refuse"; \
+	bash tests/views/run.sh --self-test || failed=$$((failed + 1)); \
 	echo "own checks: $$failed failed"; \
 	[ $$failed -eq 0 ]
 
