@@ -2,32 +2,96 @@ Integration notes
 =================
 
 The SoC places two copies of ``srd``, one for each actuator. Each copy is a
-flat hard block with its own clocks, resets and AHB-Lite slave. This page
-lists what you need when you place and connect a copy. Ports and registers
-are described in the interface description.
+flat hard block with its own clocks, resets, AHB-Lite slave and scan chains,
+and you integrate it from the hand-off views alone. Ports and registers are
+described in the interface description. The measured figures on this page
+are those of run R6 (see the run list), and each table that holds them names
+the run, so that a later run's figures can replace them table by table.
+
+Hand-off views
+--------------
+
+The hand-off folder that ``make views`` writes under ``build/`` holds every
+view of one run's final design, with a manifest. The slow corner is SS at
+0.63 V and 100 C, the fast corner is FF.
+
+================  ============  ===========  ==================================
+View              Corner        Mode         Content
+================  ============  ===========  ==================================
+GDS               all           all          layout with fill and taps
+LEF abstract      all           all          outline, pins, obstructions
+Liberty           slow          func         timing model at SS
+Liberty           fast          func         timing model at FF
+Netlist           all           all          without supply pins, fill or taps
+Netlist           all           all          with supply pins and every
+                                             physical cell
+SPEF              all           all          parasitics of the routed design
+SDC               each corner   func, shift  constraints, one file for each
+                                             mode and corner
+Clock report      each corner                insertion delay and skew of
+                                             ``clk_ch`` and ``clk_fab``
+Manifest                                     every file with its corner, mode
+                                             and checksum
+================  ============  ===========  ==================================
+
+The GDS holds the eight SRAM macros as empty cells named
+``fakeram7_256x256`` and ``fakeram7_256x34``, because the PDK has no layout
+for them. The abstract obstructs M1 to M9 over the whole block, so you route
+nothing across it. Its signal pins are on M4 (west and east edges) and M5
+(north edge), and its supply pins are on M9.
+
+Each Liberty model is written in a session that loads only its own corner,
+from the functional constraints without their input drivers. Your tool adds
+the driver of each port once, as it would for a cell. ASAP7 has one set of
+extraction rules, so the one SPEF serves both corners.
+
+The SDC files stand alone. They source nothing, and every port delay in
+them is a number, with the block's clock arrival at the file's corner
+already added to each input delay and taken from each output delay. A file
+therefore holds one corner, and you read the slow one with the SS Liberty
+and the fast one with the FF Liberty.
 
 Clocks
 ------
 
 Drive ``clk_ch`` at 1.1 GHz (909 ps) from the channel's sample clock divided
 by four, and ``clk_fab`` at 400 MHz from the fabric. The two are asynchronous
-inside the block, and every crossing is synchronized there. The block's
-clock trees are built to an insertion delay of at most 350 ps and a skew of
-at most 80 ps to every flop and macro clock pin, so the equalizer and the
-decoder can be balanced to that latency. The insertion delay counts from
-the clock ports, each driven by a buffer as strong as a BUFx8, so drive them
-from your tree with a buffer of at least that strength. The per-corner
-insertion-delay report is one of the hand-off views.
+inside the block, and every crossing is synchronized there. The insertion
+delay counts from the clock ports, which the block's constraints drive like
+a BUFx8, so drive them from your tree with a buffer at least that strong.
+The specification limits the insertion delay to 350 ps and the skew to
+80 ps, to every flop and macro clock pin, at every corner.
 
-Resets
-------
+Port budgets count from the mean clock arrival at the block's registers.
+Balance the equalizer's launching registers and the decoder's capturing
+registers to that mean, at both corners. That is, your tree must reach
+their clock pins later than the block's clock port by the mean arrival of
+the table below. The equalizer then has the whole 360 ps from its clock edge
+to the capture pins, and the decoder the whole 450 ps from the LLR pins to
+its registers. The AHB-Lite master and slave side are balanced to the mean
+of ``clk_fab`` in the same way.
 
-``rst_ch_n`` may be asserted asynchronously and is released inside the
-block through a 2-flop synchronizer. ``rst_fab_n`` is the bus's HRESETn and
-must be released synchronously to ``clk_fab``. It is timed like the other
-bus inputs (1.1 ns input delay), because the fabric logic uses it directly.
-Either reset can be applied alone. The interface description gives the
-outcome of each.
+The clock reports give late arrivals, which carry the 5% late derate. The
+budgets count from the midpoint of early and late arrival, which the
+sign-off's clocks check reports, so its means are the ones to balance to.
+
+.. table:: Clock figures of run R6 (final design, extracted)
+
+   =======  ======  ======  ==========  ==========  ==========  =======  ============
+   Clock    Corner  Sinks   Earliest    Mean        Latest      Skew     Mean for the
+                            (ps)        (ps)        (ps)        (ps)     budgets (ps)
+   =======  ======  ======  ==========  ==========  ==========  =======  ============
+   clk_ch   slow    12,656  277.0       300.4       323.9       46.9     277.9
+   clk_ch   fast    12,656  181.6       205.5       231.8       50.2     190.6
+   clk_fab  slow    370     111.0       119.6       126.0       15.1     110.6
+   clk_fab  fast    370     76.2        84.9        92.4        16.2     78.6
+   =======  ======  ======  ==========  ==========  ==========  =======  ============
+
+The first five figures come from the clock reports, the last from the
+sign-off's clocks check. The ``clk_ch`` sinks include the eight SRAM clock
+pins. In R6 the registers at the ports are within 17.0 ps of the mean for
+``clk_ch`` and within 7.7 ps for ``clk_fab``, at every corner and in both
+modes (sign-off, clocks check).
 
 Port budgets
 ------------
@@ -39,21 +103,131 @@ cap_*                          360 ps input              clk_ch
 llr_ready                      450 ps input              clk_ch
 llr_valid, llr_data            450 ps output             clk_ch
 ahb_* inputs, rst_fab_n        1.1 ns input              clk_fab
-ahb_hrdata, hreadyout, hresp,  1.1 ns output             clk_fab
-irq
+ahb_hrdata, ahb_hreadyout,     1.1 ns output             clk_fab
+ahb_hresp, irq
 scan_in, scan_out (shift)      3 ns                      either clock at
                                                          10 ns
 =============================  ========================  ==================
 
-Budgets count from the mean clock arrival at the block's port registers.
+Every minimum delay is 0 from the same mean arrival. An input must not
+change before the block's mean clock arrival, and an output can change as
+early as that arrival, so the decoder's hold time must be covered outside
+the block.
 
-Edges
------
+Placing a copy
+--------------
 
 The capture bus, the clocks, the resets and the scan inputs are on the west
 edge. The LLR stream and the scan outputs are on the east edge. The AHB-Lite
-slave and ``irq`` are on the north edge. Signals use M1 to M7. M8 and M9
-carry power only, and the supply pins are on M9.
+slave and ``irq`` are on the north edge. Choose the orientation of each copy
+so that its capture pins face the equalizer and its LLR pins the decoder.
+Mirroring moves the edges as below, and the origin is the lower left corner
+of the placed copy. Rotations by 90 degrees are not allowed, because the edge
+pins would then lie across the routing direction of their layers (M4 runs
+east to west and M5 north to south).
+
+===========  =========  =========  ==========  =============================
+Orientation  West pins  East pins  North pins  Origin on the track grid
+===========  =========  =========  ==========  =============================
+R0           west       east       north       x and y on a multiple of
+                                               0.048 um
+MX           west       east       south       y 0.024 um off that multiple
+MY           east       west       north       x 0.024 um off that multiple
+R180         east       west       south       x and y 0.024 um off
+===========  =========  =========  ==========  =============================
+
+MX reverses the order of the west and east pins from bottom to top, and MY
+reverses the order of the north pins from west to east.
+
+The pins lie on the ASAP7 platform's tracks of their layers (0.012 um plus a
+multiple of 0.048 um, in y for the M4 pins and in x for the M5 pins). The block's
+width (297.216 um) and height (185.760 um) are whole multiples of 0.048 um,
+so a mirrored pin lands 0.036 um past a multiple instead. A mirrored copy is
+on track only with its origin offset by half a pitch in the mirrored
+direction, as the table shows. OpenROAD's ``place_macro`` applies that
+offset itself, because without ``-exact`` it moves the copy to the nearest
+position that puts its pins on the tracks for the orientation given. If you
+place copies with ``-exact`` or another tool, give the offset yourself.
+
+Timing margins
+--------------
+
+The specification requires at least 5 ps of hold slack at the fast corner in
+both modes, beyond the 8 ps hold uncertainty (Clocks and resets). The SoC
+times the two copies flat from its own clock tree, and there a block's inner
+hold paths read a few ps worse than in the block alone, because the SoC's
+tree and its parasitics at the clock ports differ from those the block was
+closed with.
+
+.. table:: Timing figures of run R6 (sign-off, extracted, 5% OCV)
+
+   =====================  ==================  =============================
+   Check                  Slack               Note
+   =====================  ==================  =============================
+   Setup, slow corner     +11.88 ps           func mode
+   Hold, fast corner      +3.12 ps            func and shift modes, below
+                                              the required 5 ps
+   =====================  ==================  =============================
+
+R6 misses the hold margin, and it stands as a pending item of the sign-off
+until a run meets it.
+
+Resets
+------
+
+Keep both clocks running while a reset is asserted. The fabric logic uses
+``rst_fab_n`` as a synchronous reset, and a channel reset clears the
+datapaths by forcing the lane and update clock gates open for at least two
+cycles.
+
+``rst_ch_n`` may be asserted asynchronously and is released inside the
+block through a 2-flop synchronizer, so the channel logic acts from the
+third rising edge of ``clk_ch`` after it rises. ``rst_fab_n`` is the bus's
+HRESETn and must be released synchronously to ``clk_fab``. It is timed like
+the other bus inputs (1.1 ns input delay), and the slave accepts a transfer
+in the first cycle after it rises.
+
+The two resets can be released in either order, and either can be applied
+alone, with the outcome given in the interface description (Resets). After
+both are released, wait until ``STATUS`` reads ``CORE_READY`` high and
+``BUSY`` low before the first command, because every command that needs the
+core gets an ERROR response until then. The four-state reset check holds
+both resets for 16 ``clk_fab`` cycles with both clocks running, and releases
+each one first in turn.
+
+Test
+----
+
+Scan is full, with 16 chains from ``scan_in[i]`` on the west edge to
+``scan_out[i]`` on the east edge. Chains 0 to 14 hold the ``clk_ch``
+registers, cut into bands from south to north and read from west to east
+within a band. Chain 15 holds the ``clk_fab`` registers. Hold ``scan_en``
+and ``test_mode`` low in functional mode. In shift mode both are high and
+both clocks run at 10 ns (100 MHz).
+
+ASAP7's scan flop (``SDFHx1``) has only an inverted output, and each stage
+takes the previous stage's ``QN``, so every stage inverts. A chain of odd
+length returns the pattern inverted, and your test program must expect
+that. The lengths are set at each run, so take them from the run's scan
+report.
+
+.. table:: Scan chains of run R6
+
+   ========  ========  =======  ============
+   Chains    Clock     Length   scan_out
+   ========  ========  =======  ============
+   0 to 13   clk_ch    843      inverted
+   14        clk_ch    844      not inverted
+   15        clk_fab   370      not inverted
+   ========  ========  =======  ============
+
+R6's scan shift simulation on the final database shifted a pattern through
+every chain and found it at each ``scan_out`` after exactly the chain
+length, with this polarity.
+
+In test mode ``rst_ch_n`` reaches the channel registers directly, so hold
+it steady for a whole shift cycle around each change (the shift constraints
+give it half a shift period).
 
 Power
 -----
@@ -62,6 +236,23 @@ The block has one supply, ``VDD``, with ground ``VSS``. Its supply pins are
 the M9 straps of its grid, 1.6 um wide, which run north to south over the
 whole core with one strap of each net in every 10.8 um. Feed them from
 flip-chip bumps above the block.
+
+.. table:: Power figures of run R6 (sign-off)
+
+   =================================  ==============================
+   Figure                             Value
+   =================================  ==============================
+   Power, bench workload, TT corner   68.95 mW, of which the SRAMs
+                                      44.72 mW
+   Static drop, VDD                   1.83% (12.8 mV)
+   Static drop, VSS                   1.81% (12.7 mV)
+   =================================  ==============================
+
+The power is that of the sustained workload of the testbench (a full sector
+captured and replayed in two passes) at 909 ps and 2.5 ns. The SRAM views
+are typical only, so the SRAMs' power, and with it the drop, are estimates.
+Glitch power is left out, because the activity comes from a simulation
+without cell delays.
 
 The static drop is analysed with the bump array below, centred on the
 block. Rows of ``VDD`` bumps and rows of ``VSS`` bumps alternate, so each net
@@ -81,15 +272,3 @@ left corner of the block. The drop inside the block adds to that of the
 package and of the SoC's own grid, so plan the SoC's budget with both. If
 your array is coarser, rerun the drop analysis with your own bumps, because
 the drop grows with the area that each bump feeds.
-
-Test
-----
-
-Scan is full, with 16 chains: ``scan_in[i]`` to ``scan_out[i]``, chains 0
-to 14 on ``clk_ch`` and chain 15 on ``clk_fab``. Hold ``scan_en`` and
-``test_mode`` low in functional mode. In shift mode both are high and both
-clocks run at 10 ns. In test mode ``rst_ch_n`` reaches the channel
-registers directly, so hold it steady for a whole shift cycle around each
-change (the shift constraints give it half a shift period). Because the
-ASAP7 scan flop has only an inverted output, a chain may invert the data it shifts, and the chain length and
-inversion are listed in the scan report of the build.
