@@ -5,8 +5,8 @@ The SoC places two copies of ``srd``, one for each actuator. Each copy is a
 flat hard block with its own clocks, resets, AHB-Lite slave and scan chains,
 and you integrate it from the hand-off views alone. Ports and registers are
 described in the interface description. The measured figures on this page
-are those of run R6 (see the run list), and each table that holds them names
-the run, so that a later run's figures can replace them table by table.
+are those of run R6 (Runs, Routed runs), and every table of them names its
+run.
 
 Hand-off views
 --------------
