@@ -130,9 +130,11 @@ $(GDS): $(DB)/6_final.odb
 
 gds: $(GDS)
 
-# Draw the routed layout
-picture: $(GDS)
-	$(PYTHON_EXE) flow/scripts/gds_image.py $(GDS) $(REPORTS)/layout.png
+# Draw the routed layout from the database: macros, cells by unit and signal wires
+picture: $(DB)/6_final.odb
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(OPENROAD) -python flow/scripts/layout_shapes.py $(DB)/6_final.odb $(REPORTS)/layout_shapes.txt 2>&1 | tee $(LOGS)/layout_shapes.log
+	$(PYTHON_EXE) flow/scripts/routed_image.py $(REPORTS)/layout_shapes.txt $(REPORTS)/layout.png
 
 # Hand-off views
 # Each corner is written in a session of its own, because with both corners
