@@ -65,33 +65,34 @@ The specification limits the insertion delay to 350 ps and the skew to
 Port budgets count from the mean clock arrival at the block's registers.
 Balance the equalizer's launching registers and the decoder's capturing
 registers to that mean, at both corners. That is, your tree must reach
-their clock pins later than the block's clock port by the mean arrival of
-the table below. The equalizer then has the whole 360 ps from its clock edge
-to the capture pins, and the decoder the whole 450 ps from the LLR pins to
-its registers. The AHB-Lite master and slave side are balanced to the mean
-of ``clk_fab`` in the same way.
+their clock pins later than the block's clock port by the block's mean
+arrival. The equalizer then has the whole 360 ps from its clock edge to the
+capture pins, and the decoder the whole 450 ps from the LLR pins to its
+registers. The AHB-Lite master and slave side are balanced to the mean of
+``clk_fab`` in the same way.
 
-The clock reports give late arrivals, which carry the 5% late derate. The
-budgets count from the midpoint of early and late arrival, which the
-sign-off's clocks check reports, so its means are the ones to balance to.
+The table below gives the clock reports' late arrivals, which carry the 5%
+late derate, so their mean lies above the one the budgets count from. The
+hand-off SDC files already hold the block's own arrival at their corner in
+every port delay, so time the SoC with them at both corners to check the
+balance.
 
-.. table:: Clock figures of run R6 (final design, extracted)
+.. table:: Clock figures of run R6 (final design, extracted, clock reports)
 
-   =======  ======  ======  ==========  ==========  ==========  =======  ============
-   Clock    Corner  Sinks   Earliest    Mean        Latest      Skew     Mean for the
-                            (ps)        (ps)        (ps)        (ps)     budgets (ps)
-   =======  ======  ======  ==========  ==========  ==========  =======  ============
-   clk_ch   slow    12,656  277.0       300.4       323.9       46.9     277.9
-   clk_ch   fast    12,656  181.6       205.5       231.8       50.2     190.6
-   clk_fab  slow    370     111.0       119.6       126.0       15.1     110.6
-   clk_fab  fast    370     76.2        84.9        92.4        16.2     78.6
-   =======  ======  ======  ==========  ==========  ==========  =======  ============
+   =======  ======  ======  ==========  ==========  ==========  =======
+   Clock    Corner  Sinks   Earliest    Mean        Latest      Skew
+                            (ps)        (ps)        (ps)        (ps)
+   =======  ======  ======  ==========  ==========  ==========  =======
+   clk_ch   slow    12,656  277.0       300.4       323.9       46.9
+   clk_ch   fast    12,656  181.6       205.5       231.8       50.2
+   clk_fab  slow    370     111.0       119.6       126.0       15.1
+   clk_fab  fast    370     76.2        84.9        92.4        16.2
+   =======  ======  ======  ==========  ==========  ==========  =======
 
-The first five figures come from the clock reports, the last from the
-sign-off's clocks check. The ``clk_ch`` sinks include the eight SRAM clock
-pins. In R6 the registers at the ports are within 17.0 ps of the mean for
-``clk_ch`` and within 7.7 ps for ``clk_fab``, at every corner and in both
-modes (sign-off, clocks check).
+The ``clk_ch`` sinks include the eight SRAM clock pins. In R6 the registers
+at the ports are within 17.0 ps of the mean for ``clk_ch`` and within 7.7 ps
+for ``clk_fab``, at every corner and in both modes (sign-off, clocks
+check).
 
 Port budgets
 ------------
@@ -136,8 +137,8 @@ MY           east       west       north       x 0.024 um off that multiple
 R180         east       west       south       x and y 0.024 um off
 ===========  =========  =========  ==========  =============================
 
-MX reverses the order of the west and east pins from bottom to top, and MY
-reverses the order of the north pins from west to east.
+MX also reverses the south-to-north order of the west and east pins, and MY
+the west-to-east order of the north pins.
 
 The pins lie on the ASAP7 platform's tracks of their layers (0.012 um plus a
 multiple of 0.048 um, in y for the M4 pins and in x for the M5 pins). The block's
@@ -164,7 +165,7 @@ closed with.
    =====================  ==================  =============================
    Check                  Slack               Note
    =====================  ==================  =============================
-   Setup, slow corner     +11.88 ps           func mode
+   Setup, slow corner     +11.88 ps           worst of both modes, in func
    Hold, fast corner      +3.12 ps            func and shift modes, below
                                               the required 5 ps
    =====================  ==================  =============================
