@@ -170,8 +170,8 @@ closed with.
                                               the required 5 ps
    =====================  ==================  =============================
 
-R6 misses the hold margin, and it stands as a pending item of the sign-off
-until a run meets it.
+R6 misses the hold margin. The project's own target checks fail a run
+whose hold slack at the fast corner is below 5 ps in either mode.
 
 Resets
 ------
