@@ -137,6 +137,9 @@ B6     ``signoff run --only lock,design,bench,``       pass on 5bc00ee (packed a
 M5     ``make bench`` (lock, design, bench,            pass on f8f3277 (BUSY reads counted by their
        coverage, mutants)                              data phase), 29 of 30 and 19 of 20 caught,
                                                        2 survivors
+F1     ``bash tests/rtl_equiv/mutants.sh CHECK``       on 9f0b0ed, mutant 3 proved equivalent,
+                                                       mutant 98 undecided, controls fail as
+                                                       required
 =====  ==============================================  =========================================
 
 Before d7ec8b1 every gate-level run failed: writes to the even register
@@ -154,7 +157,8 @@ Records
 - ``lanes.rst``: the cell counts by module and the choice of three lanes.
 - ``placement_p3.rst``: the placed design at three lanes, with the P4
   figures.
-- ``mutants.rst``: the surviving mutants and what was done about each.
+- ``mutants.rst``: the surviving mutants, what was done about each, and
+  the formal checks of run F1.
 - ``clock_tree.rst``: the trials that shortened and balanced the clock tree.
 - ``route_r2.rst``: the first routed run, its ECO and its sign-off.
 - ``route_r4.rst``: the run on the packed arrays, with the ECO and the

@@ -8,12 +8,13 @@ mutants over all modules and 18 of 20 in control logic. Run M4, on commit
 three survivors, and the sign-off of R4 left the same three: the output
 drain check (3), the fabric reset hold (95) and the last lane's padding
 flag (97). Run M5, on commit f8f3277, catches the hold and leaves the other
-two, which no input sequence can tell apart from the design. The sign-off
-of run R5, on the register-name RTL of eefa6b7 with the bench of f8f3277,
-passed the mutants group with the same two survivors, 3
+two, which no input sequence can tell apart from the design. Run F1 proves
+mutant 3 equivalent to the design and leaves the padding flag undecided.
+The sign-off of run R5, on the register-name RTL of eefa6b7 with the bench
+of f8f3277, passed the mutants group with the same two survivors, 3
 (``rtl/srd_llr_out.sv`` line 169) and 97 (``rtl/srd_lane_front.sv`` line
-323). The sign-off of run R6 numbers the second one 98, with the same change
-at the same line, and passed with 29 of 30 and 19 of 20 caught.
+323). The sign-off of run R6 numbers the second one 98, with the same
+change at the same line, and passed with 29 of 30 and 19 of 20 caught.
 
 Run M5
 ------
@@ -115,8 +116,122 @@ runs and, at eight seeds, eight cases replayed with random ``llr_ready``
 gave no difference in any cycle. In the ``backpressure`` run and four of
 the random runs, all 1,139 stalls of the last lane began on a step of 1
 modulo 8, and no write-back waited more than one cycle for its bank. These
-simulations were instrumented copies outside the repository, and no formal
-proof was run.
+simulations were instrumented copies outside the repository. The formal
+checks of run F1 below prove mutant 3 equivalent and leave mutant 98
+undecided.
+
+Run F1, formal checks
+---------------------
+
+``bash tests/rtl_equiv/mutants.sh`` checks the two survivors with Yosys,
+SymbiYosys and ABC on a formal model of the whole detector at three lanes,
+which ``tests/rtl_equiv/mutant_model.tcl`` builds from the RTL. Run F1 is
+on the RTL of commit 9f0b0ed. The model has one clock, ``clk_ch``, and
+differs from the RTL in these points:
+
+- Every flip-flop behind a lane's or the update unit's clock gate takes
+  ``clk_ch`` with the gate's enable as a clock enable, which is how the gate
+  acts while ``scan_en`` is low.
+- Every ``clk_fab`` flip-flop is cut. Its output becomes a free input, so the
+  fabric side can take any value in any ``clk_ch`` cycle.
+- The eight macros are cut the same way, so their read data are free.
+- ``test_mode`` and ``scan_en`` are held low, and ``rst_ch_n`` is low in the
+  first cycle. Every other input is free in every cycle.
+
+The model has every behaviour of the design in functional mode, and more,
+so a property proved on it holds for the design. Scan and metastability
+are not modelled. Each mutant is made by a patch
+in ``tests/rtl_equiv/mutants/`` applied to a copy of the RTL, with the
+change that the sign-off's ``mutants.csv`` gives for it.
+
+Two kinds of check are run. A miter holds the design and the mutant, each
+with its own registers, both starting from zeros at the reset, with the
+same inputs and the same free values of the cut flip-flops and macros. It
+compares every output, every macro input and the next state of every cut
+flip-flop in every cycle. A one-copy check (``mutant_check.sv``) holds the
+design alone, with its registers starting from any value, and computes the
+mutant's changed signal beside it. If the two agree wherever the design
+reads the signal, in every state that the design reaches, the mutant takes
+the same step as the design from every such state, so its outputs are the
+design's in every cycle.
+
+You can run one check by naming it (``bash tests/rtl_equiv/mutants.sh
+drain``). Each check prints PASS, FAIL or UNDECIDED, and the script exits
+with 1 unless every check passes. A proof still open after its limit of
+1,200 s is UNDECIDED and counts as a failure. A control passes only when
+it is not proved. Run F1 ran ``mutants.sh drain_miter``, ``mutants.sh
+padding_miter``, ``mutants.sh padding control_miter`` and ``mutants.sh
+drain drain_control padding_control``, at most two at a time.
+
+================  ===========================  ==================  ========  ==========================
+Check             Property                     Engine              Time      Outcome
+================  ===========================  ==================  ========  ==========================
+drain             one copy, mutant 3           k-induction,        10 s      proved
+                                               depth 3 (yices)
+drain_miter       miter, mutant 3              PDR (ABC)           1,201 s   UNDECIDED (frame 48)
+padding           one copy, mutant 98          PDR (ABC)           1,202 s   UNDECIDED (frame 17)
+padding_miter     miter, mutant 98             PDR (ABC)           1,202 s   UNDECIDED (frame 46)
+control_miter     miter, bit 0 of the          PDR (ABC)           245 s     counterexample in cycle 29
+                  captured samples inverted
+drain_control     one copy, drain flag         k-induction,        14 s      induction fails
+                  without the output           depth 3 (yices)
+                  register
+padding_control   one copy, flags compared     PDR (ABC)           18 s      counterexample in cycle 4
+                  in every cycle
+================  ===========================  ==================  ========  ==========================
+
+The miters hold 25,363 latches in ABC, and the one-copy checks about 800,
+because their cones leave out the data paths. Every run used one thread.
+PDR alone did not decide ``drain`` either: an earlier run of the same
+comparison without the supporting facts below was stopped at frame 23
+after 21 minutes.
+
+Mutant 3 is equivalent to the design. The drain flag has one reader, the
+sequencer in JOB_STEP once the gain step is done, outside a reset or an
+abort, and ``drain`` proves that the design's flag and the mutant's agree
+there. The induction rests on four facts, which the same run proves.
+Outside a reset or flush, lane 0 is in exactly one of its states running,
+draining, finishing and done. It is done in every job state but
+JOB_LANES, and at every pass start. A pass start comes only in JOB_LANES.
+The output unit's turn names one of the three lanes, so every filled FIFO
+is found. Lane 0 therefore pushes no beat in the cycle before the flag is
+read, and a beat that it pushed earlier keeps ``llr_valid`` or the skid
+register high, as the section on the drain check argues. The miter was
+not decided, but it is not needed, because the two versions differ only
+in a signal without a register, so their registers stay equal for as long
+as the one-copy check holds.
+
+Mutant 98 stays a survivor, UNDECIDED. ``padding`` keeps the mutant's two
+flags beside the last lane's own. It compares the tail flag while the lane
+runs and the padding flag wherever the datapath gate opens for an advance,
+which is the claim of the section on the padding flag that a running lane
+never stalls on step L - 1 or Lp - 1. PDR did not decide it within 20
+minutes. That claim would not settle the mutant in any case.
+``padding_control`` shows that the flags do differ while the lane is idle,
+because the step counter has no reset and,
+after a reset, an abort or a new capture, can stand one below the sector or
+padded length, where the mutant sets its flag. The difference reaches the
+datapath only when the next pass start opens the gate and loads the
+padding flag into the first scaling stage with an invalid step. That
+changes the branch metrics of the invalid step, and through its decision
+which of the path bits present at the pass start move to which state. The
+survivor unit is built on the rule that only the three newest of those
+bits ever reach a decision in use, and those return to zero on an invalid
+step. If the rule holds, mutant 98 is equivalent, but neither check
+decides it, and the simulations above remain its only evidence.
+
+Each kind of check was seen to fail on a bad input. ``control_miter``
+inverts bit 0 of the captured samples (``mutants/control.patch``). Its
+counterexample arms a capture and, in cycle 29, writes a sample word that
+differs in ``wd_in`` of every sample bank. ``padding_control`` fails in
+cycle 4 with the idle lane's step counter one below the sector length.
+``drain_control`` compares the
+flag with one that leaves the output register out, which differs whenever
+the decoder holds a beat at the end of a pass. Its induction fails on such
+a state, so the same facts and depth that prove ``drain`` do not prove a
+flag that differs where it is read. A bounded search for a full
+counterexample of that control, one pass long, reached 88 cycles in 414 s
+and was stopped.
 
 Run M2
 ------

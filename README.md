@@ -56,8 +56,9 @@ Open points:
   smallest allowed lane count.
 - Two mutants survive the bench (3 and 98 in R6's numbering, the same two
   as R5's 3 and 97; `runs/mutants.rst`): no input sequence that was
-  simulated tells them apart from the design at any port, and no formal
-  proof was run.
+  simulated tells them apart from the design at any port. A formal check
+  (`tests/rtl_equiv/mutants.sh`, run F1) proves mutant 3 equivalent to the
+  design in functional mode, and leaves mutant 98 undecided.
 
 **RTL freeze.** The RTL was frozen at commit f10db26. Two changes have
 been made since, each with its reason from the sign-off's rtl check:
