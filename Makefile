@@ -32,7 +32,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RTL := $(sort $(wildcard rtl/*.sv))
 SCRIPT_COMMON := flow/scripts/settings.tcl
 
-.PHONY: synth floorplan place cts grt route final gds picture views own-checks targets signoff report check clean FORCE bench bench-lanes model-test cases early ci x-reset scan-shift
+.PHONY: synth floorplan place cts grt route final gds picture views own-checks targets signoff report check check-floorplan check-func check-shift clean FORCE bench bench-lanes model-test cases early ci x-reset scan-shift
 
 synth: $(NETLIST)
 floorplan: $(DB)/2_6_power.odb
@@ -160,10 +160,14 @@ $(REPORTS)/placement.png: $(STAMPS)/report.hash
 	$(OPENROAD) -no_init -exit flow/scripts/report.tcl 2>&1 | tee $(LOGS)/report.log
 
 # Hold the placed database to the floorplan, scan and constraint targets
-check: $(DB)/3_3_repair.odb
+# Each check is a target of its own, so that make -j can run them side by side.
+check: check-floorplan check-func check-shift
+
+check-floorplan: $(DB)/3_3_repair.odb
 	$(OPENROAD) -no_init -exit flow/scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
-	CHECK_MODE=func $(OPENROAD) -no_init -exit flow/scripts/check_placed.tcl 2>&1 | tee $(LOGS)/check_func.log
-	CHECK_MODE=shift $(OPENROAD) -no_init -exit flow/scripts/check_placed.tcl 2>&1 | tee $(LOGS)/check_shift.log
+
+check-func check-shift: check-%: $(DB)/3_3_repair.odb
+	CHECK_MODE=$* $(OPENROAD) -no_init -exit flow/scripts/check_placed.tcl 2>&1 | tee $(LOGS)/check_$*.log
 
 # Verification
 SIGNOFF ?= signoff
@@ -218,23 +222,12 @@ signoff: $(GDS) views picture
 	tail -n 8 $(LOGS)/own_checks.log; \
 	exit $$status
 
-# Everything that CI runs, each step stopping the run on a failure
+# Everything that CI runs
+# The flow runs beside the benches, each step writes its own log under
+# build/ci, and the logs are printed in a fixed order as the steps end. Every
+# step runs even when another fails, and the last line counts them.
 ci:
-	@echo "Checking the reference model"
-	$(MAKE) --no-print-directory model-test
-	@echo "Running the bench, coverage and mutants"
-	$(MAKE) --no-print-directory bench
-	@echo "Running the short cases at every LANES value"
-	$(MAKE) --no-print-directory bench-lanes
-	@echo "Running the four-state reset check"
-	$(MAKE) --no-print-directory x-reset
-	@echo "Running the flow through placement"
-	$(MAKE) --no-print-directory place report
-	@echo "Checking the placed design"
-	$(MAKE) --no-print-directory check
-	@echo "Running the early sign-off on the placed design"
-	$(MAKE) --no-print-directory early
-	@echo "ci: 7 passed, 0 failed"
+	CI_PLACED=$(DB)/3_3_repair.odb bash tests/run_ci.sh
 
 clean:
 	rm -rf $(BUILD)/$(VARIANT) $(ORFS_WORK)/*/asap7/srd/$(VARIANT)

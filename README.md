@@ -112,7 +112,7 @@ pytest.
 | `make model-test` | the reference model's own checks |
 | `make cases` | regenerates `tests/cases` from the model |
 | `make synth`, `make place`, `make report` | the flow through placement |
-| `make check` | floorplan, scan and constraint checks on the placed design |
+| `make check` | floorplan, scan and constraint checks on the placed design (`check-floorplan`, `check-func` and `check-shift`, which `make -j` runs side by side) |
 | `make early` | `signoff run --early` on the placed database |
 | `make cts`, `make grt`, `make route`, `make final` | the clock tree, global route, detailed route and the ECO, fill and final stages |
 | `make gds` | streams the final layout |
@@ -121,6 +121,14 @@ pytest.
 | `make signoff` | everything above from a clean checkout, then the whole `signoff run` (`ECO_SKIP=1` passes the routed database through the ECO stage unchanged) |
 | `make x-reset` | the four-state reset check in Icarus on the RTL |
 | `make scan-shift` | shifts a pattern through all 16 chains of the placed netlist |
+
+`make ci` runs the flow through placement beside the benches, and then the
+report, the three checks and the early sign-off on the placed design side by
+side. Each step writes its own log under `build/ci/`, and the logs are printed
+in a fixed order as the steps end, the benches first. Every step runs even when
+another fails, except that the steps after placement count as failed when
+placement fails. The output ends with each step's result and time and the
+line `ci: N passed, M failed`, and the command fails when any step fails.
 
 Make `build/` a link to a folder outside the checkout before a long run. The
 flow stages keep their databases under `build/flow/VARIANT/` (`base` unless
