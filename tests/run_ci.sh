@@ -19,6 +19,11 @@ bench_cores=${CI_BENCH_CORES:-6}
 check_cores=${CI_CHECK_CORES:-1}
 early_cores=${CI_EARLY_CORES:-3}
 
+# Run the benches at a lower priority
+# Synthesis outlasts them and sets the length of the run, so it gets the
+# cores first when other work loads the machine.
+aside=(nice -n 5)
+
 # Run one step into its own log and note its exit status and time
 step() {
   local name=$1
@@ -54,13 +59,13 @@ flow=$!
 
 # Start the benches beside the flow
 (
-  step model make --no-print-directory model-test
-  step bench make --no-print-directory bench SIGNOFF_CORES="$bench_cores"
+  step model "${aside[@]}" make --no-print-directory model-test
+  step bench "${aside[@]}" make --no-print-directory bench SIGNOFF_CORES="$bench_cores"
 ) &
 bench=$!
 (
-  step lanes make --no-print-directory bench-lanes
-  step x-reset make --no-print-directory x-reset
+  step lanes "${aside[@]}" make --no-print-directory bench-lanes
+  step x-reset "${aside[@]}" make --no-print-directory x-reset
 ) &
 lanes=$!
 
