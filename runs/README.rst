@@ -163,3 +163,5 @@ Records
   and the check on a synthesized netlist of them.
 - ``route_r5.rst``: the first clean-checkout ``make signoff`` run, on the
   register-name RTL, without an ECO.
+- ``ci_time.rst``: the CI steps run side by side, with the time of each
+  step before and after.

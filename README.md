@@ -129,6 +129,8 @@ in a fixed order as the steps end, the benches first. Every step runs even when
 another fails, except that the steps after placement count as failed when
 placement fails. The output ends with each step's result and time and the
 line `ci: N passed, M failed`, and the command fails when any step fails.
+A clean run takes about 21 minutes on the build machine's 15 cores
+(`runs/ci_time.rst`).
 
 Make `build/` a link to a folder outside the checkout before a long run. The
 flow stages keep their databases under `build/flow/VARIANT/` (`base` unless
