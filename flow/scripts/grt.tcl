@@ -37,6 +37,12 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 16
+
+# Repair the slews again after the timing repair
+# On run R7 this stage's setup repair and 2,284 hold buffers came after its
+# slew repair, and the routed design missed the slew limit by up to 9.9 ps at
+# 29 loads behind one BUFx10 of the output unit, which no Vt swap could mend.
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 100
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental \
