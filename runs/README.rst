@@ -71,13 +71,21 @@ R6     b5ff981,     tree             +15.8   0       +8.5                     93
 R6     98c5693,     global route     +5.1    0       +10.1   0
 R6     88080f8      detailed route   +11.9   0       +2.0            0
 R6                  ECO, final       +11.9   0       +2.0    0      0         94,399      12,728
+R7     ee9a26d      tree             +15.8   0       +8.5                     93,312
+R7                  global route     +5.0    0       +15.6   0
+R7                  detailed route   +15.1   0       +7.0            0
+R7                  ECO stopped
 =====  ===========  ===============  ======  ======  ======  =====  ========  ==========  =========
 
 Figures at the tree and global route are on estimated wires, those after
 detailed route on extracted ones. R1's cell count and area are at the tree
 (project's target script). ``route_r2.rst`` records R2, ``route_r4.rst``
-R4, ``route_r5.rst`` R5, ``route_r6.rst`` R6, and
-``clock_tree.rst`` the change of the tree between R1 and R2.
+R4, ``route_r5.rst`` R5, ``route_r6.rst`` R6, ``route_r7.rst`` R7 and
+the ECO trials T1 and T2 on R6's and R7's routed databases, and
+``clock_tree.rst`` the change of the tree between R1 and R2. R7 is ``make
+signoff`` in a fresh clone of ee9a26d (global-route margins of 16 ps for
+hold and 10 ps for setup). It was stopped in its ECO stage, whose router
+keeps the other wires, before any sign-off.
 
 RTL freeze
 ----------

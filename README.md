@@ -10,61 +10,67 @@ fakeram macros, three lanes, an AHB-Lite slave on a 400 MHz fabric clock and
 
 ![routed layout](runs/layout.png)
 
-The picture shows the routed design of run R6 (M3 to M7), with the eight
-macros in one row along the south edge.
+The picture shows run R6's final database, drawn by `make picture`
+(`flow/scripts/layout_shapes.py` and `routed_image.py`): the eight SRAM
+macros in outline in one row along the south edge, the standard cells
+coloured by unit, and the signal wires of M2 to M4 (grey) and M5 to M7
+(dark), without the supply grid.
 
 ## Status
 
-The design is **not yet signed off in one run**. Run R6's `signoff run
-signoff/srd.toml -D variant=r6 --record` gave SIGNOFF PASS, with 28 groups
-passed and frozen, antenna, rebuilt, levels, faults and record not
-applicable, and the project's own checks passed beside it, but R6 was not
-one uninterrupted `make signoff` of one commit (see below). The design
-counts as signed off only when such a run from a clean checkout gives
-SIGNOFF PASS with nothing pending and the own checks pass. Since R6 the
-locked limits also hold the die area (55,200 to 55,220 um2), and the block
-keeps 5 ps of hold at the fast corner (specification, Clocks and resets),
-which R6 misses with 3.12 ps.
+The design is **not signed off**. The last sign-off, run R6's `signoff run
+signoff/srd.toml -D variant=r6 --record`, gave SIGNOFF PASS with 28 groups
+passed and the project's own checks passed beside it, but R6 was not one
+uninterrupted `make signoff` of one commit: its ECO stage stopped twice and
+went on in the same clone after two commits to `flow/scripts/eco.tcl`, and
+its sign-off ran at a third commit (`runs/route_r6.rst`). Since R6 the
+block must also keep 5 ps of hold at the fast corner in both modes
+(specification, Clocks and resets), which R6 misses with +3.12 ps, and the
+locked limits hold the die area (55,200 to 55,220 um2, R6 55,210.8 um2).
+`signoff/pending` lists the hold margin.
 
-R6 is `make signoff VARIANT=r6` in a fresh clone of commit b5ff981 with an
-empty `build/`. It stopped twice in its ECO stage, and each time the same
-command went on in the same clone after a commit that changed only
-`flow/scripts/eco.tcl` (98c5693, then 88080f8). No earlier stage reads that
-file, so synthesis to detailed routing stand as built at b5ff981. The
-sign-off ran at e98323c, which removed the last two pending rows. A single
-uninterrupted `make signoff` from a clean checkout of the current commit
-has not been run; it should rebuild the same databases. `runs/route_r6.rst`
-records the run, and the run wrote `runs/signoff.csv`.
+Run R7 (`runs/route_r7.rst`) was started as the one clean run, from commit
+ee9a26d, and was stopped in its ECO stage, so it has no sign-off. What it
+showed:
 
-What closed the last misses of R5:
-
-- `routing`: the macro stage closes the slivers between abutted macro
-  backs (0.014 and 0.142 um, left by snapping to the M5 tracks) to routing
-  on M1 to M4. R5's router had left a short and a spacing marker on a wire
-  in the wider one; R6's detailed router ended with no marker.
-- `slack`: setup is +11.88 ps at SS and hold +3.12 ps at FF (sign-off) on
-  R6's routing, without an ECO move.
-- `electrical`: the routed design missed the slew limit by 0.33 ps at two
-  loads of one net. The ECO now swaps the drivers of slew misses to a faster
-  Vt first, which keeps every wire, and runs the router only if misses
-  remain; on R6 it swapped one RVT inverter to LVT.
+- Hold: R6 lost its margin in the clock. The extracted clock branches run
+  10 to 16 ps faster than estimated, and unevenly, while no data path
+  changed by over 1 ps, and the flow's two-corner sessions read hold 1.1 ps
+  below the sign-off. With the global-route repair at 16 ps of hold and
+  10 ps of setup, R7's routed design read hold +7.0 ps and setup +15.1 ps
+  (R6: +2.0 and +11.9 ps in the same reading), at the cost of 2,284 hold
+  buffers and a global-route stage of 64 minutes.
+- Slews: R7's routed design missed the slew limit by up to 9.9 ps at 29
+  loads of one BUFx10 in the output unit, which no Vt swap mends, so its
+  ECO had to reroute. Commit 3b0304b repairs slews again at global route
+  after the timing repair; that has not been run.
+- ECO routing: the router that keeps the other wires again reported 58 to
+  111 markers in its first pass over the die, for two new cells, at the
+  same point of the pass as R6's ECO and trial T1. It was stopped there,
+  because its passes take 18 minutes each and up to ten could follow.
+  Commit be5bb84 makes the ECO drop every wire and route as the route
+  stage does when it adds or moves cells.
 
 Open points:
 
-- The ECO router's DRT-1231 stop is not solved. Both ECOs that rerouted
-  (R5's and R6's second) stopped in the router's third pass on a pin of a
-  net that the ECO had not touched, and the retry that commit 1390e4a adds
-  was stopped after one attempt on R6. An ECO that must add or move cells
-  depends on it.
-- Hold has 3.1 ps at the fast corner.
-- The placed count is 94,399 standard cells, 1.9 times the 50,000 of the
-  requirements (the limit is 100,000), although three lanes is the
-  smallest allowed lane count.
+- No uninterrupted `make signoff` of one commit has given SIGNOFF PASS. The
+  next is a clean run of the current commit.
+- The ECO's rerouting is not shown to reach zero markers on a routed
+  database. The cause of the kept-wire router's markers and of its
+  DRT-1231 stops (R5, R6) is not found.
+- The hold margin of 5 ps is met only in the flow's routed timing of R7,
+  not at sign-off.
+- The placed count is 94,399 standard cells in R6, 1.9 times the 50,000 of
+  the requirements (the limit is 100,000), although three lanes is the
+  smallest allowed lane count. R7 adds about 2,100 hold buffers.
 - Two mutants survive the bench (3 and 98 in R6's numbering, the same two
   as R5's 3 and 97; `runs/mutants.rst`): no input sequence that was
   simulated tells them apart from the design at any port. A formal check
   (`tests/rtl_equiv/mutants.sh`, run F1) proves mutant 3 equivalent to the
   design in functional mode, and leaves mutant 98 undecided.
+- Release 1.0 has not been made. `make views` builds the hand-off folder,
+  and `make own-checks` checks it: 28 items passed on R6's final database,
+  and a self-test shows that damaged copies fail.
 
 **RTL freeze.** The RTL was frozen at commit f10db26. Two changes have
 been made since, each with its reason from the sign-off's rtl check:
@@ -75,8 +81,9 @@ its own name in the synthesized netlist, so that the check pairs them
 further RTL change needs a reason from a report, a review or a failing
 test.
 
-The project's own checks pass on the final design of R6 (run by `make
-signoff` beside the sign-off): scan shift through all 16 chains (16
+The project's own checks passed on the final design of R6 (run by `make
+signoff` beside the sign-off), before the hold margin check and the view
+checks were added: scan shift through all 16 chains (16
 passed), the four-state reset check on the final netlist (18 passed, 0
 failed), clock insertion delay and skew at both corners, and utilization
 and SLVT share.
@@ -85,6 +92,8 @@ and SLVT share.
 |---|---|---|---|
 | Setup, both modes, every corner | 0 ps | +11.88 ps at SS (sign-off); +11.9 ps in the flow's final timing | R6 |
 | Hold, both modes | 0 ps | +3.12 ps at FF (sign-off); +2.0 ps in the flow's final timing | R6 |
+| Hold margin at FF, both modes | 5 ps | missed in R6 (+3.12 ps, sign-off and `hold_margin.tcl`); +7.0 ps in R7's routed design (flow, both corners loaded), before R7's ECO; no sign-off of R7 | R6, R7 |
+| Die area | 55,200 to 55,220 um2 | 55,210.8 um2 | R6 |
 | Slew | 320 ps | pass (sign-off `electrical`), after one Vt swap in the ECO | R6 |
 | Clock slew | 60 ps | pass at SS, TT and FF (sign-off `clocks`) | R6 |
 | Insertion delay / skew, clk_ch | 350 ps / 80 ps | 323.9 ps / 46.9 ps slow, 231.8 ps / 50.2 ps fast (own script, extracted) | R6 |
@@ -145,10 +154,11 @@ flow stages keep their databases under `build/flow/VARIANT/` (`base` unless
 `VARIANT` is given), and a stage runs again only when the content of its
 inputs changes. On the build machine's 15 cores, run R5 took about 2 hours from synthesis
 to GDS without the ECO stage (66 minutes of it in detailed routing), and
-its whole `signoff run` 56 minutes more. R6's ECO, a Vt swap without the
-router, took 3 minutes; an ECO that reroutes takes about 45 minutes a
-router attempt. The detailed router
-needs about 39 GB of memory, and its passes in the ECO stage up to 45 GB.
+its whole `signoff run` 56 minutes more. In R7 the global-route stage took
+64 minutes and the detailed route 93. R6's ECO, a Vt swap without the
+router, took 3 minutes. An ECO that adds or moves cells now routes every
+net again, which should take about as long as the route stage. The
+detailed router needs about 39 GB of memory.
 
 ## Layout of the repository
 
