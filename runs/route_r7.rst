@@ -178,4 +178,26 @@ A pass of the kept-wire router over the routed die takes about 20 minutes,
 as long as a pass of the route stage, so keeping the wires saves nothing.
 Commit be5bb84, after R7's, therefore drops every wire when the ECO adds or
 moves cells and routes from the guides with the route stage's arguments,
-as the route stage does. It has not yet been run on a routed database.
+as the route stage does.
+
+Trial T2 ran that ECO (``flow/scripts/eco.tcl`` of commit b642ca6, 12
+threads) on R7's routed database, the ECO that R7 had started. It made the
+same moves as R7's: LVT to SLVT on ``u_llr_out/place8551``, RVT to LVT on
+R6's inverter, one buffer for the slews and one hold buffer. It then
+dropped the wires of 97,618 nets and routed them all again::
+
+    ECO cells new or resized: 2
+    ECO nets whose wires were dropped: 97618
+    [INFO DRT-0199]   Number of violations = 30290.
+    [INFO DRT-0199]   Number of violations = 4403.
+    [INFO DRT-0199]   Number of violations = 3182.
+    [INFO DRT-0199]   Number of violations = 108.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 12:00:29, elapsed time = 01:06:20, memory = 36448.91 (MB), peak = 40574.05 (MB)
+    [INFO ANT-0002] Found 0 net violations.
+    eco rc=0 after 4599 s
+
+The router ended with no marker after its fifth pass, in 66 minutes, and
+the ECO stage took 77 minutes in all. Wire length is 694,633 um with
+996,135 vias (R7's route stage: 694,655 um and 996,123). Nothing after the
+ECO (fill, final stage, sign-off) was run on T2's database.

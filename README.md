@@ -49,15 +49,19 @@ showed:
   same point of the pass as R6's ECO and trial T1. It was stopped there,
   because its passes take 18 minutes each and up to ten could follow.
   Commit be5bb84 makes the ECO drop every wire and route as the route
-  stage does when it adds or moves cells.
+  stage does when it adds or moves cells. On R7's routed database (trial
+  T2) that ECO made R7's two moves and two Vt swaps and routed every net
+  again to no marker in five passes and 66 minutes, with no antenna
+  violation.
 
 Open points:
 
 - No uninterrupted `make signoff` of one commit has given SIGNOFF PASS. The
   next is a clean run of the current commit.
-- The ECO's rerouting is not shown to reach zero markers on a routed
-  database. The cause of the kept-wire router's markers and of its
-  DRT-1231 stops (R5, R6) is not found.
+- The ECO reroutes every net when it adds cells (T2: no marker), which
+  costs about as long as the route stage. The cause of the kept-wire
+  router's markers and of its DRT-1231 stops (R5, R6) is not found, and
+  T2's database went no further than the ECO.
 - The hold margin of 5 ps is met only in the flow's routed timing of R7,
   not at sign-off.
 - The placed count is 94,399 standard cells in R6, 1.9 times the 50,000 of
