@@ -199,5 +199,14 @@ dropped the wires of 97,618 nets and routed them all again::
 
 The router ended with no marker after its fifth pass, in 66 minutes, and
 the ECO stage took 77 minutes in all. Wire length is 694,633 um with
-996,135 vias (R7's route stage: 694,655 um and 996,123). Nothing after the
-ECO (fill, final stage, sign-off) was run on T2's database.
+996,135 vias (R7's route stage: 694,655 um and 996,123). A session that
+extracted T2's database and timed it with both corners loaded, as the final
+stage does, read::
+
+    worst slack max 14.12
+    worst slack min 7.17
+    slew misses 0, capacitance misses 0
+
+so the full reroute cost 1.0 ps of setup and gave 0.2 ps of hold against
+R7's routed design. Fill, the final stage and the sign-off were not run on
+T2's database.

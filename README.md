@@ -52,7 +52,9 @@ showed:
   stage does when it adds or moves cells. On R7's routed database (trial
   T2) that ECO made R7's two moves and two Vt swaps and routed every net
   again to no marker in five passes and 66 minutes, with no antenna
-  violation.
+  violation. Extracted, it read setup +14.1 ps and hold +7.2 ps with both
+  corners loaded, and no slew or capacitance miss; nothing after the ECO
+  was run on it.
 
 Open points:
 
