@@ -58,3 +58,8 @@ lock file, so both trials show it as N/A where CI passes it. With
 ``PYTHON_EXE`` unset, the report fails, because ``python3`` on the
 machine's path prints a Qt warning that Tcl's ``exec`` takes as an error.
 An early sign-off with ``-j 4`` was not tried.
+
+After the change was merged with the hand-off views, the integration notes
+and the mutant checks, a clean clone of b642ca6 under an empty HOME passed
+``bash .ci/run`` with ``ci: 10 passed, 0 failed`` in 1,261 s, while an ECO
+trial shared the machine for its first minutes.
