@@ -61,5 +61,5 @@ An early sign-off with ``-j 4`` was not tried.
 
 After the change was merged with the hand-off views, the integration notes
 and the mutant checks, a clean clone of b642ca6 under an empty HOME passed
-``bash .ci/run`` with ``ci: 10 passed, 0 failed`` in 1,261 s, while an ECO
-trial shared the machine for its first minutes.
+``bash .ci/run`` with ``ci: 10 passed, 0 failed`` in 1,261 s, with an ECO
+trial and its 12-thread router on the machine throughout.
