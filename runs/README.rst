@@ -42,7 +42,13 @@ stage unchanged. R6 is ``make signoff`` in a fresh clone of b5ff981 (the
 macro slivers closed to routing); its ECO stage stopped twice and went on,
 in the same clone, at 98c5693 and then at 88080f8, which changed only the
 ECO script, and its sign-off ran at e98323c, which changed only
-``signoff/pending``.
+``signoff/pending``. R8 is ``make signoff`` in a fresh clone of 5bfbfed, which
+ran without a stop through the flow and the project's own checks; the
+sign-off refused its options (``--release`` with ``--record``) before it
+judged anything, and a separate ``signoff run`` later judged R8's final
+database. R9 is ``make signoff`` with ``--record`` in another fresh clone
+of 5bfbfed, uninterrupted: the first run that gave SIGNOFF PASS in one
+piece (``route_r9.rst``).
 
 =====  ===========  ===============  ======  ======  ======  =====  ========  ==========  =========
 Run    Commit       Stage            WNS     TNS     Hold    Over-  Router    Cells       Cell area
@@ -75,13 +81,23 @@ R7     ee9a26d      tree             +15.8   0       +8.5                     93
 R7                  global route     +5.0    0       +15.6   0
 R7                  detailed route   +15.1   0       +7.0            0
 R7                  ECO stopped
+R8     5bfbfed      tree             +15.8   0       +8.5                     93,312
+R8                  global route     +5.0    0       +14.5   0
+R8                  detailed route   +10.6   0       +6.5            0
+R8                  ECO, final       +13.6   0       +7.1    0      0         96,746      12,945
+R9     5bfbfed      tree             +15.8   0       +8.5                     93,312
+R9                  global route     +5.0    0       +14.5   0
+R9                  detailed route   +10.6   0       +6.5            0
+R9                  ECO, final       +13.6   0       +7.1    0      0         96,746      12,945
+R9                  sign-off         +13.62  0       +7.09   0      0         96,746      12,945
 =====  ===========  ===============  ======  ======  ======  =====  ========  ==========  =========
 
 Figures at the tree and global route are on estimated wires, those after
 detailed route on extracted ones. R1's cell count and area are at the tree
 (project's target script). ``route_r2.rst`` records R2, ``route_r4.rst``
 R4, ``route_r5.rst`` R5, ``route_r6.rst`` R6, ``route_r7.rst`` R7 and
-the ECO trials T1 and T2 on R6's and R7's routed databases, and
+the ECO trials T1 and T2 on R6's and R7's routed databases,
+``route_r9.rst`` R8 and R9, and
 ``clock_tree.rst`` the change of the tree between R1 and R2. R7 is ``make
 signoff`` in a fresh clone of ee9a26d (global-route margins of 16 ps for
 hold and 10 ps for setup). It was stopped in its ECO stage, whose router
@@ -175,5 +191,11 @@ Records
   and the check on a synthesized netlist of them.
 - ``route_r5.rst``: the first clean-checkout ``make signoff`` run, on the
   register-name RTL, without an ECO.
+- ``route_r6.rst``: the run whose ECO and sign-off went on at later
+  commits, and the macro slivers.
+- ``route_r7.rst``: the stopped run R7, where R6 lost its hold margin, the
+  tree stage's hold buffers by class, and the ECO trial T2.
+- ``route_r9.rst``: runs R8 and R9 of one commit, the ECO's full reroute,
+  and the sign-off of R9 in one piece.
 - ``ci_time.rst``: the CI steps run side by side, with the time of each
   step before and after.

@@ -1,17 +1,17 @@
 name,figure,value
 srd,bench_lanes,3
 srd,bench_pass_cycles,12413
-srd,cell_area_um2,12728.2
+srd,cell_area_um2,12945.3
 srd,core_area_um2,53143.1
 srd,die_area_um2,55210.8
 srd,excepted_endpoints,8356
 srd,exceptions,14
-srd,hold_slack_ns,0.003124
+srd,hold_slack_ns,0.007093
 srd,max_delays_ns,5.909
 srd,pass_cycle_margin,75
 srd,period_ns,0.909
-srd,power_mw,68.9476
-srd,setup_slack_ns,0.011878
+srd,power_mw,69.0426
+srd,setup_slack_ns,0.013623
 srd,synth_cells,86496
 srd,timed_endpoints,54772
-srd,wire_length_um,693892
+srd,wire_length_um,694561
