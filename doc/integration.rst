@@ -5,7 +5,7 @@ The SoC places two copies of ``srd``, one for each actuator. Each copy is a
 flat hard block with its own clocks, resets, AHB-Lite slave and scan chains,
 and you integrate it from the hand-off views alone. Ports and registers are
 described in the interface description. The measured figures on this page
-are those of run R6 (Runs, Routed runs), and every table of them names its
+are those of run R9 (Runs, Routed runs), and every table of them names its
 run.
 
 Hand-off views
@@ -77,20 +77,20 @@ hand-off SDC files already hold the block's own arrival at their corner in
 every port delay, so time the SoC with them at both corners to check the
 balance.
 
-.. table:: Clock figures of run R6 (final design, extracted, clock reports)
+.. table:: Clock figures of run R9 (final design, extracted, clock reports)
 
    =======  ======  ======  ==========  ==========  ==========  =======
    Clock    Corner  Sinks   Earliest    Mean        Latest      Skew
                             (ps)        (ps)        (ps)        (ps)
    =======  ======  ======  ==========  ==========  ==========  =======
-   clk_ch   slow    12,656  277.0       300.4       323.9       46.9
-   clk_ch   fast    12,656  181.6       205.5       231.8       50.2
-   clk_fab  slow    370     111.0       119.6       126.0       15.1
-   clk_fab  fast    370     76.2        84.9        92.4        16.2
+   clk_ch   slow    12,656  276.8       300.0       324.7       47.9
+   clk_ch   fast    12,656  181.5       205.3       232.4       50.9
+   clk_fab  slow    370     110.5       119.2       125.3       14.8
+   clk_fab  fast    370     75.5        84.3        91.4        15.8
    =======  ======  ======  ==========  ==========  ==========  =======
 
-The ``clk_ch`` sinks include the eight SRAM clock pins. In R6 the registers
-at the ports are within 17.0 ps of the mean for ``clk_ch`` and within 7.7 ps
+The ``clk_ch`` sinks include the eight SRAM clock pins. In R9 the registers
+at the ports are within 16.7 ps of the mean for ``clk_ch`` and within 7.8 ps
 for ``clk_fab``, at every corner and in both modes (sign-off, clocks
 check).
 
@@ -160,18 +160,21 @@ hold paths read a few ps worse than in the block alone, because the SoC's
 tree and its parasitics at the clock ports differ from those the block was
 closed with.
 
-.. table:: Timing figures of run R6 (sign-off, extracted, 5% OCV)
+.. table:: Timing figures of run R9 (sign-off, extracted, 5% OCV)
 
    =====================  ==================  =============================
    Check                  Slack               Note
    =====================  ==================  =============================
-   Setup, slow corner     +11.88 ps           worst of both modes, in func
-   Hold, fast corner      +3.12 ps            func and shift modes, below
-                                              the required 5 ps
+   Setup, slow corner     +13.62 ps           worst of both modes, in func
+   Hold, fast corner      +7.09 ps            func and shift modes; the
+                                              required margin is 5 ps
+   Hold, typical corner   +10.73 ps           func and shift modes
    =====================  ==================  =============================
 
-R6 misses the hold margin. The project's own target checks fail a run
-whose hold slack at the fast corner is below 5 ps in either mode.
+So the block keeps 2.09 ps of hold beyond the required 5 ps at the fast
+corner. The project's own target checks fail a run whose hold slack at the
+fast corner is below 5 ps in either mode; in R9 they read +7.09 ps in func
+mode and +9.69 ps in shift mode, with the fast corner alone loaded.
 
 Resets
 ------
@@ -212,7 +215,7 @@ length returns the pattern inverted, and your test program must expect
 that. The lengths are set at each run, so take them from the run's scan
 report.
 
-.. table:: Scan chains of run R6
+.. table:: Scan chains of run R9
 
    ========  ========  =======  ============
    Chains    Clock     Length   scan_out
@@ -222,7 +225,7 @@ report.
    15        clk_fab   370      not inverted
    ========  ========  =======  ============
 
-R6's scan shift simulation on the final database shifted a pattern through
+R9's scan shift simulation on the final database shifted a pattern through
 every chain and found it at each ``scan_out`` after exactly the chain
 length, with this polarity.
 
@@ -238,12 +241,12 @@ the M9 straps of its grid, 1.6 um wide, which run north to south over the
 whole core with one strap of each net in every 10.8 um. Feed them from
 flip-chip bumps above the block.
 
-.. table:: Power figures of run R6 (sign-off)
+.. table:: Power figures of run R9 (sign-off)
 
    =================================  ==============================
    Figure                             Value
    =================================  ==============================
-   Power, bench workload, TT corner   68.95 mW, of which the SRAMs
+   Power, bench workload, TT corner   69.04 mW, of which the SRAMs
                                       44.72 mW
    Static drop, VDD                   1.83% (12.8 mV)
    Static drop, VSS                   1.81% (12.7 mV)

@@ -63,3 +63,11 @@ After the change was merged with the hand-off views, the integration notes
 and the mutant checks, a clean clone of b642ca6 under an empty HOME passed
 ``bash .ci/run`` with ``ci: 10 passed, 0 failed`` in 1,261 s, with an ECO
 trial and its 12-thread router on the machine throughout.
+
+A clean clone of 5bfbfed under an empty HOME passed ``bash .ci/run`` with
+``ci: 10 passed, 0 failed`` in 521 s, at nice 10 beside the first stages
+of run R8 (synthesis to global route, 8 threads). Its steps took: bench,
+coverage and mutants 166 s, lane runs 42 s, flow through placement 390 s,
+report 119 s, check-floorplan 16 s, check-func and check-shift 98 s each,
+early sign-off 127 s. The build machine of this run is faster than the one
+of the trials above: R8's synthesis took 2 minutes against R6's 3.6.

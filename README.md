@@ -10,7 +10,7 @@ fakeram macros, three lanes, an AHB-Lite slave on a 400 MHz fabric clock and
 
 ![routed layout](runs/layout.png)
 
-The picture shows run R6's final database, drawn by `make picture`
+The picture shows run R9's final database, drawn by `make picture`
 (`flow/scripts/layout_shapes.py` and `routed_image.py`): the eight SRAM
 macros in outline in one row along the south edge, the standard cells
 coloured by unit, and the signal wires of M2 to M4 (grey) and M5 to M7
@@ -18,104 +18,88 @@ coloured by unit, and the signal wires of M2 to M4 (grey) and M5 to M7
 
 ## Status
 
-The design is **not signed off**. The last sign-off, run R6's `signoff run
-signoff/srd.toml -D variant=r6 --record`, gave SIGNOFF PASS with 28 groups
-passed and the project's own checks passed beside it, but R6 was not one
-uninterrupted `make signoff` of one commit: its ECO stage stopped twice and
-went on in the same clone after two commits to `flow/scripts/eco.tcl`, and
-its sign-off ran at a third commit (`runs/route_r6.rst`). Since R6 the
-block must also keep 5 ps of hold at the fast corner in both modes
-(specification, Clocks and resets), which R6 misses with +3.12 ps, and the
-locked limits hold the die area (55,200 to 55,220 um2, R6 55,210.8 um2).
-`signoff/pending` lists the hold margin.
+The design is **signed off** at commit 5bfbfed by run R9, one
+uninterrupted `make signoff VARIANT=r9 SIGNOFF_CORES=12
+SIGNOFF_FLAGS=--record` in a fresh clone with `build/` empty
+(`runs/route_r9.rst`). The sign-off gave SIGNOFF PASS with nothing
+pending, and the project's own checks passed beside it: scan shift
+through all 16 chains, the four-state reset check on the final netlist,
+insertion delay and skew of both clocks at each corner, utilization, the
+SLVT share, the 5 ps hold margin in both modes, and the hand-off views
+with their self-test. R9's figures are in `runs/signoff.csv`.
 
-Run R7 (`runs/route_r7.rst`) was started as the one clean run, from commit
-ee9a26d, and was stopped in its ECO stage, so it has no sign-off. What it
-showed:
-
-- Hold: R6 lost its margin in the clock. The extracted clock branches run
-  10 to 16 ps faster than estimated, and unevenly, while no data path
-  changed by over 1 ps, and the flow's two-corner sessions read hold 1.1 ps
-  below the sign-off. With the global-route repair at 16 ps of hold and
-  10 ps of setup, R7's routed design read hold +7.0 ps and setup +15.1 ps
-  (R6: +2.0 and +11.9 ps in the same reading), at the cost of 2,284 hold
-  buffers and a global-route stage of 64 minutes.
-- Slews: R7's routed design missed the slew limit by up to 9.9 ps at 29
-  loads of one BUFx10 in the output unit, which no Vt swap mends, so its
-  ECO had to reroute. Commit 3b0304b repairs slews again at global route
-  after the timing repair; that has not been run.
-- ECO routing: the router that keeps the other wires again reported 58 to
-  111 markers in its first pass over the die, for two new cells, at the
-  same point of the pass as R6's ECO and trial T1. It was stopped there,
-  because its passes take 18 minutes each and up to ten could follow.
-  Commit be5bb84 makes the ECO drop every wire and route as the route
-  stage does when it adds or moves cells. On R7's routed database (trial
-  T2) that ECO made R7's two moves and two Vt swaps and routed every net
-  again to no marker in five passes and 66 minutes, with no antenna
-  violation. Extracted, it read setup +14.1 ps and hold +7.2 ps with both
-  corners loaded, and no slew or capacitance miss; nothing after the ECO
-  was run on it.
+What the sign-off does not judge, or only estimates, as it says itself:
+the SRAM timing views are typical only, so paths through the macros, the
+macros' power and the drop are estimates; asap7 has no LVS deck, so the
+metal and vias were traced to the cells' pins and no device was
+extracted; equivalence and the rtl check compare only with `scan_en` and
+`test_mode` at 0; the drc deck ran on a sample of the die's windows.
 
 Open points:
 
-- No uninterrupted `make signoff` of one commit has given SIGNOFF PASS. The
-  next is a clean run of the current commit.
-- The ECO reroutes every net when it adds cells (T2: no marker), which
-  costs about as long as the route stage. The cause of the kept-wire
-  router's markers and of its DRT-1231 stops (R5, R6) is not found, and
-  T2's database went no further than the ECO.
-- The hold margin of 5 ps is met only in the flow's routed timing of R7,
-  not at sign-off.
-- The placed count is 94,399 standard cells in R6, 1.9 times the 50,000 of
-  the requirements (the limit is 100,000), although three lanes is the
-  smallest allowed lane count. R7 adds about 2,100 hold buffers.
-- Two mutants survive the bench (3 and 98 in R6's numbering, the same two
-  as R5's 3 and 97; `runs/mutants.rst`): no input sequence that was
-  simulated tells them apart from the design at any port. A formal check
-  (`tests/rtl_equiv/mutants.sh`, run F1) proves mutant 3 equivalent to the
-  design in functional mode, and leaves mutant 98 undecided.
-- Release 1.0 has not been made. `make views` builds the hand-off folder,
-  and `make own-checks` checks it: 28 items passed on R6's final database,
-  and a self-test shows that damaged copies fail.
+- Release 1.0 has not been made. It is one more clean `make signoff`,
+  with `SIGNOFF_FLAGS=--release`, of a commit that holds R9's record;
+  the sign-off refuses `--release` and `--record` in one run (R8).
+- The ECO reroutes every net when it adds or moves cells, which takes
+  about as long as the route stage (R9: 37 minutes, no marker). The cause
+  of the kept-wire router's markers and of its DRT-1231 stops (R5, R6) is
+  not found.
+- The routed design misses the slew limit at 29 loads of one BUFx10 of
+  the output unit in every run since R7. The second slew repair at global
+  route (commit 3b0304b) sees no miss there on estimated wires and does
+  not prevent it; its 241 buffers came with setup 4.5 ps below R7's after
+  detailed routing (+10.6 against +15.1 ps), and the final design reads
+  +13.6 ps. The ECO mends the slews with one buffer, and that is what
+  sends it to the router.
+- The placed count is 96,746 standard cells in R9, 1.9 times the 50,000
+  of the requirements (the limit is 100,000), although three lanes is the
+  smallest allowed lane count.
+- Two mutants survive the bench (3 and 97 in R9's numbering;
+  `runs/mutants.rst`): no input sequence that was simulated tells them
+  apart from the design at any port. A formal check
+  (`tests/rtl_equiv/mutants.sh`, run F1) proves the drain-check survivor
+  equivalent to the design in functional mode, and leaves the padding-flag
+  survivor undecided.
 
 **RTL freeze.** The RTL was frozen at commit f10db26. Two changes have
 been made since, each with its reason from the sign-off's rtl check:
 commit 5bc00ee declares five registered arrays packed, and commits 03fdab1
 to 8797099 (merged in eefa6b7) give every register of the RTL a partner of
 its own name in the synthesized netlist, so that the check pairs them
-(`runs/README.rst`, `runs/rtl_names.rst`). R6 made no RTL change. Any
+(`runs/README.rst`, `runs/rtl_names.rst`). R6 to R9 made no RTL change. Any
 further RTL change needs a reason from a report, a review or a failing
 test.
 
-The project's own checks passed on the final design of R6 (run by `make
-signoff` beside the sign-off), before the hold margin check and the view
-checks were added: scan shift through all 16 chains (16
-passed), the four-state reset check on the final netlist (18 passed, 0
-failed), clock insertion delay and skew at both corners, and utilization
-and SLVT share.
+The project's own checks passed on the final design of R9 (run by `make
+signoff` beside the sign-off): scan shift through all 16 chains (16
+passed, 0 failed), the four-state reset check on the final netlist (18
+passed, 0 failed), clock insertion delay and skew at both corners,
+utilization and SLVT share, the hold margin in both modes, and the views
+(28 passed, 0 failed; the self-test's 6 damaged copies refused).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, both modes, every corner | 0 ps | +11.88 ps at SS (sign-off); +11.9 ps in the flow's final timing | R6 |
-| Hold, both modes | 0 ps | +3.12 ps at FF (sign-off); +2.0 ps in the flow's final timing | R6 |
-| Hold margin at FF, both modes | 5 ps | missed in R6 (+3.12 ps, sign-off and `hold_margin.tcl`); +7.0 ps in R7's routed design (flow, both corners loaded), before R7's ECO; no sign-off of R7 | R6, R7 |
-| Die area | 55,200 to 55,220 um2 | 55,210.8 um2 | R6 |
-| Slew | 320 ps | pass (sign-off `electrical`), after one Vt swap in the ECO | R6 |
-| Clock slew | 60 ps | pass at SS, TT and FF (sign-off `clocks`) | R6 |
-| Insertion delay / skew, clk_ch | 350 ps / 80 ps | 323.9 ps / 46.9 ps slow, 231.8 ps / 50.2 ps fast (own script, extracted) | R6 |
-| Pass time, full sector, 3 lanes | 12,488 cycles | 12,413 cycles | bench `workload`, B6 on 5bc00ee; unchanged in the register-name record |
-| Bench, bit-exact to the model | all runs | 13 of 13 items on the RTL; 18 of 18 gate-level runs | R6 sign-off |
-| Mutants caught | 85% / 70% | 29 of 30 and 19 of 20, 2 survivors (runs/mutants.rst) | M5 on f8f3277; R6 sign-off: 96.667% and 95%, same two survivors |
-| Coverage, lines / branches | 90% | 99.1% / 98.0% (also in CI) | R6 sign-off |
-| RTL against the final netlist | every register | pass (sign-off `rtl`) | R6 |
-| Placed cells | about 50,000 | 94,399 standard cells, 12,728.2 um2 (1.9 times; runs/lanes.rst) | R6 |
-| Utilization at the floorplan | 46% | 45.96% (47.80% final) | R6 |
-| Outline | 1.6 wide as tall | die 297.216 x 185.760 um, core 292.896 x 181.440 um | R6 |
-| Global-route overflow | none | 0 | R6 |
-| Router markers | none | 0 after detailed routing; the ECO changed no wire | R6 |
-| Power, workload at TT | | 68.95 mW (sign-off) | R6 sign-off |
-| Static IR drop | 3% | 1.83% VDD, 1.81% VSS (sign-off's ir logs) | R6 sign-off |
-| SLVT share | 35% of cells | 21.43% of standard cells | R6 |
+| Setup, both modes, every corner | 0 ps | +13.62 ps at SS (sign-off); +13.6 ps in the flow's final timing | R9, 5bfbfed |
+| Hold, both modes | 0 ps | +7.09 ps at FF (sign-off); +7.1 ps in the flow's final timing | R9 |
+| Hold margin at FF, both modes | 5 ps | +7.09 ps func, +9.69 ps shift (`hold_margin.tcl`, fast corner alone); +7.093 ps in both modes (sign-off) | R9 |
+| Die area | 55,200 to 55,220 um2 | 55,210.8 um2 | R9 |
+| Slew | 320 ps | pass (sign-off `electrical`), after one buffer in the ECO | R9 |
+| Clock slew | 60 ps | 56.7 ps at TT (sign-off `clocks`) | R9 |
+| Insertion delay / skew, clk_ch | 350 ps / 80 ps | 324.7 ps / 47.9 ps slow, 232.4 ps / 50.9 ps fast (own script, extracted) | R9 |
+| Insertion delay / skew, clk_fab | 350 ps / 80 ps | 125.3 ps / 14.8 ps slow, 91.4 ps / 15.8 ps fast (own script, extracted) | R9 |
+| Pass time, full sector, 3 lanes | 12,488 cycles | 12,413 cycles | R9 sign-off (bench `workload`) |
+| Bench, bit-exact to the model | all runs | 13 of 13 items on the RTL; 18 of 18 gate-level runs | R9 sign-off |
+| Mutants caught | 85% / 70% | 96.667% and 95% (29 of 30, 19 of 20), 2 survivors (runs/mutants.rst) | R9 sign-off |
+| Coverage, lines / branches | 90% | 99.1% / 98.0% (also in CI) | R9 sign-off |
+| RTL against the final netlist | every register | 13,072 of 13,072 registers (sign-off `rtl`) | R9 |
+| Placed cells | about 50,000 | 96,746 standard cells, 12,945.3 um2 (1.9 times; runs/lanes.rst) | R9 |
+| Utilization at the floorplan | 46% | 45.96% (48.20% final) | R9 |
+| Outline | 1.6 wide as tall | die 297.216 x 185.760 um, core 292.896 x 181.440 um | R9 |
+| Global-route overflow | none | 0 | R9 |
+| Router markers | none | 0 after detailed routing, 0 after the ECO's reroute | R9 |
+| Power, workload at TT | | 69.04 mW (sign-off) | R9 sign-off |
+| Static IR drop | 3% | 1.83% VDD, 1.81% VSS (sign-off) | R9 sign-off |
+| SLVT share | 35% of cells | 20.91% of standard cells | R9 |
 
 Run names refer to `runs/README.rst`, which gives the commit of each run.
 
@@ -152,19 +136,18 @@ in a fixed order as the steps end, the benches first. Every step runs even when
 another fails, except that the steps after placement count as failed when
 placement fails. The output ends with each step's result and time and the
 line `ci: N passed, M failed`, and the command fails when any step fails.
-A clean run takes about 21 minutes on the build machine's 15 cores
+A clean run of 5bfbfed took 521 s on the build machine's 15 cores
 (`runs/ci_time.rst`).
 
 Make `build/` a link to a folder outside the checkout before a long run. The
 flow stages keep their databases under `build/flow/VARIANT/` (`base` unless
 `VARIANT` is given), and a stage runs again only when the content of its
-inputs changes. On the build machine's 15 cores, run R5 took about 2 hours from synthesis
-to GDS without the ECO stage (66 minutes of it in detailed routing), and
-its whole `signoff run` 56 minutes more. In R7 the global-route stage took
-64 minutes and the detailed route 93. R6's ECO, a Vt swap without the
-router, took 3 minutes. An ECO that adds or moves cells now routes every
-net again, which should take about as long as the route stage. The
-detailed router needs about 39 GB of memory.
+inputs changes. On the build machine's 15 cores, run R8 took 139
+minutes from a clean checkout through the views and the project's own
+checks: 9 minutes from synthesis to the tree, 34 for global route, 40
+for detailed route and 38 for the ECO, which routed every net again.
+R9 took 162 minutes in all, 27 of them in its `signoff run`. The detailed router needs
+about 41 GB of memory, so nothing heavy should run beside it.
 
 ## Layout of the repository
 
