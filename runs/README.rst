@@ -164,6 +164,8 @@ M5     ``make bench`` (lock, design, bench,            pass on f8f3277 (BUSY rea
 F1     ``bash tests/rtl_equiv/mutants.sh CHECK``       on 9f0b0ed, mutant 3 proved equivalent,
                                                        mutant 98 undecided, controls fail as
                                                        required
+F2     ``bash tests/rtl_equiv/mutants.sh CHECK``       on fba9837, mutant 98 proved equivalent in
+                                                       three lemmas, controls fail as required
 =====  ==============================================  =========================================
 
 Before d7ec8b1 every gate-level run failed: writes to the even register

@@ -9,7 +9,8 @@ three survivors, and the sign-off of R4 left the same three: the output
 drain check (3), the fabric reset hold (95) and the last lane's padding
 flag (97). Run M5, on commit f8f3277, catches the hold and leaves the other
 two, which no input sequence can tell apart from the design. Run F1 proves
-mutant 3 equivalent to the design and leaves the padding flag undecided.
+mutant 3 equivalent to the design and leaves the padding flag undecided,
+and run F2, on commit fba9837, proves the padding flag equivalent too.
 The sign-off of run R5, on the register-name RTL of eefa6b7 with the bench
 of f8f3277, passed the mutants group with the same two survivors, 3
 (``rtl/srd_llr_out.sv`` line 169) and 97 (``rtl/srd_lane_front.sv`` line
@@ -118,7 +119,7 @@ the random runs, all 1,139 stalls of the last lane began on a step of 1
 modulo 8, and no write-back waited more than one cycle for its bank. These
 simulations were instrumented copies outside the repository. The formal
 checks of run F1 below prove mutant 3 equivalent and leave mutant 98
-undecided.
+undecided, and those of run F2 prove mutant 98 equivalent.
 
 Run F1, formal checks
 ---------------------
@@ -232,6 +233,111 @@ a state, so the same facts and depth that prove ``drain`` do not prove a
 flag that differs where it is read. A bounded search for a full
 counterexample of that control, one pass long, reached 88 cycles in 414 s
 and was stopped.
+
+Run F2, formal checks
+---------------------
+
+Run F2, on the RTL of commit fba9837, proves mutant 98 equivalent to the
+design from the first channel reset on. The claim is split into three
+lemmas, and each is proved by k-induction with supporting assertions that
+the same check proves. A check assumes only facts that an earlier one
+proves, and ``mutants.sh`` runs them in that order.
+
+``padding_segments`` checks the sequencer alone, with every input free.
+In JOB_LANES and JOB_STEP the last lane's segment ends at the padded length,
+the segment start and the padded length are multiples of 8, and the sector
+length that the job started with is never the padded length plus 32.
+
+``padding_running`` checks the detector model of run F1 with the mutant's
+two flags kept beside the last lane's own, and assumes the facts of
+``padding_segments``. It proves that the flags are equal whenever the lane
+runs, drains or finishes. A running lane that does not take its step stands
+on a step of 0 or 1 modulo 4, while both lengths are multiples of 4. A
+missing word holds the first sample of a word. A write-back still queued
+when the next word is done holds a step of 0 modulo 4, whatever the bank
+arbiter does, so the check needs no claim about arbitration. A nearly full
+FIFO holds a step of 0 or 1 modulo 8, because every beat of the lane is
+pushed on a step of 7 modulo 8. A draining lane holds the step 31 past its
+segment's end, and neither length is the step after it. The supporting
+assertions tie the step to the word position, to the bit address and lead
+count of the output stage, to the valid bits of the datapath stages and to
+the FIFO count. The same check proves the facts about the front end that
+the datapath pair assumes: the pad flags differ at an open gate only on an
+invalid step at a lane reset or a pass start, the gate opens for nothing
+else between a lane reset and the next pass start, and the datapath is
+empty at every pass start.
+
+The model leaves the fabric side's command kind free, which would let ARM
+and START arrive in one cycle and a capture run during a job. The fabric
+side loads exactly one kind before every command, so ``padding_running``
+assumes one kind at a time. The kind register has no reset, but the
+channel side takes a command only while the link is up, and the link comes
+up only after a fabric clear of the command toggle, so every command that
+it takes follows a launch. This part of the argument is read from the RTL
+and is not checked by a tool.
+
+``padding_datapath`` runs two copies of the lane datapath, from the scaling
+stage to the residual unit, on the same inputs except the pad flag, and
+assumes the front-end facts above. It proves that the copies agree on every
+output, on every register that the pad flag cannot reach, and on each
+register that it can reach once enough gated edges have passed since the
+flags last differed. Depth d of the survivors agrees after d + 2 edges,
+depth k of the reliabilities after k + 2, the LLR register after 36 and the
+residual sums after 42. No bit is own until 39 edges after a pass
+start, so a difference is gone before any decision in use reads it. This
+is the survivor unit's rule, proved for any lane and either lead count.
+
+Together the three show that the mutant's state differs from the design's
+only in the last lane's two flags while it is idle, where the front end
+reads neither, and in datapath registers that never reach a port.
+
+========================  ==================================  ===========================  =======  ===========================
+Check                     Property                            Engine                       Time     Outcome
+========================  ==================================  ===========================  =======  ===========================
+padding_segments          sequencer alone, last lane's        k-induction, depth 40        3 s      proved
+                          segment and lengths                 (yices)
+segments_control          start length differs from the       BMC, depth 40 (yices)        1 s      counterexample in cycle 36
+                          padded length
+padding_running           one copy, mutant 98's flags         k-induction, depth 3         7 s      proved
+                          outside idle, front-end facts       (yices)
+running_control           one copy, no stall on a step of     k-induction, depth 3         6 s      induction fails
+                          0 modulo 4                          (yices)
+padding_datapath          two datapath copies, outputs and    k-induction, depth 2         43 s     proved
+                          bounded registers                   (yices)
+datapath_control          pad flags may also differ on a      BMC, depth 12 (yices)        245 s    counterexample in cycle 7
+                          valid step
+datapath_cover            own bit within 63 gated edges of    cover, depth 44 (yices)      55 s     reached in cycle 42
+                          a difference
+========================  ==================================  ===========================  =======  ===========================
+
+The log of ``mutants.sh padding_segments segments_control padding_running
+running_control padding_datapath datapath_control datapath_cover drain
+drain_control padding_control`` ends with these lines::
+
+    PASS padding_datapath in 43 s: proved for every input sequence from reset
+    PASS datapath_control in 245 s: counterexample found, as the control must give
+    PASS datapath_cover in 55 s: every cover statement reached
+    PASS drain in 5 s: proved for every input sequence from reset
+    PASS drain_control in 6 s: induction fails, as the control must give
+    PASS padding_control in 7 s: counterexample found, as the control must give
+    mutants: 10 passed, 0 failed or undecided
+
+The first build of the datapath pair cut the front end at the lane's port
+names, but the scaling stage reads the front end's nets directly, so its
+valid bit was left undriven and tied low. ``padding_datapath`` then passed
+with no valid step at all. The cover found no valid step within 48 cycles,
+which showed the fault. ``tests/rtl_equiv/mutant_unit.tcl`` now cuts the
+driving nets, and its ``check -assert`` fails on any other undriven net.
+``datapath_control`` and ``datapath_cover`` both fail on such a model.
+
+The times are those of the run of the committed scripts, one check at a
+time on one solver thread, beside the sign-off of run R10. The model
+approximations of run F1 hold here too, and scan and metastability
+are not modelled. The proofs are at three lanes, the count that the
+mutant's patch uses. The combination of the three lemmas is argued above by
+hand, not checked by a tool. ``padding``, ``padding_miter`` and
+``drain_miter`` were not rerun and stay undecided, and ``padding_running``
+replaces ``padding``.
 
 Run M2
 ------

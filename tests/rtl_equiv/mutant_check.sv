@@ -29,6 +29,48 @@ module mutant_check (
   logic        first_finishing;
   logic        first_done;
   logic [1:0]  turn;
+  logic [15:0] step;
+  logic [15:0] last_step;
+  logic [5:0]  position;
+  logic        head;
+  logic [1:0]  entry_loaded;
+  logic        almost_full;
+  logic        feed_valid;
+  logic        advance;
+  logic        draining;
+  logic        finishing;
+  logic [3:0]  drain_count;
+  logic        done;
+  logic        queue_valid;
+  logic        word_done;
+  logic        input_valid;
+  logic        scaled_valid;
+  logic        distance_valid;
+  logic        branch_valid;
+  logic        acs_valid;
+  logic        pair_valid;
+  logic        index_valid;
+  logic        best_valid;
+  logic [5:0]  lead;
+  logic [15:0] address;
+  logic [5:0]  output_position;
+  logic        llr_own;
+  logic        llr_beat_end;
+  logic [7:0]  flags;
+  logic [3:0]  own_stage;
+  logic [7:0]  flags_residual;
+  logic [7:0]  flags_partial;
+  logic [7:0]  flags_product;
+  logic [7:0]  flags_sum;
+  logic [2:0]  fifo_full;
+  logic [1:0]  fifo_count;
+  logic        flush;
+  logic [47:0] seg_first;
+  logic [47:0] seg_end;
+  logic        capture_armed;
+  logic        capture_taking;
+  logic        capture_pending;
+  logic [2:0]  command_kind;
 
   // Run the detector in functional mode
   srd_design dut (
@@ -59,7 +101,49 @@ module mutant_check (
     .probe_first_draining  (first_draining),
     .probe_first_finishing (first_finishing),
     .probe_first_done      (first_done),
-    .probe_turn            (turn)
+    .probe_turn            (turn),
+    .probe_step            (step),
+    .probe_last_step       (last_step),
+    .probe_position        (position),
+    .probe_head            (head),
+    .probe_entry_loaded    (entry_loaded),
+    .probe_almost_full     (almost_full),
+    .probe_feed_valid      (feed_valid),
+    .probe_advance         (advance),
+    .probe_draining        (draining),
+    .probe_finishing       (finishing),
+    .probe_drain_count     (drain_count),
+    .probe_done            (done),
+    .probe_queue_valid     (queue_valid),
+    .probe_word_done       (word_done),
+    .probe_input_valid     (input_valid),
+    .probe_scaled_valid    (scaled_valid),
+    .probe_distance_valid  (distance_valid),
+    .probe_branch_valid    (branch_valid),
+    .probe_acs_valid       (acs_valid),
+    .probe_pair_valid      (pair_valid),
+    .probe_index_valid     (index_valid),
+    .probe_best_valid      (best_valid),
+    .probe_lead            (lead),
+    .probe_address         (address),
+    .probe_output_position (output_position),
+    .probe_llr_own         (llr_own),
+    .probe_llr_beat_end    (llr_beat_end),
+    .probe_flags           (flags),
+    .probe_own_stage       (own_stage),
+    .probe_flags_residual  (flags_residual),
+    .probe_flags_partial   (flags_partial),
+    .probe_flags_product   (flags_product),
+    .probe_flags_sum       (flags_sum),
+    .probe_fifo_full       (fifo_full),
+    .probe_fifo_count      (fifo_count),
+    .probe_flush           (flush),
+    .probe_seg_first       (seg_first),
+    .probe_seg_end         (seg_end),
+    .probe_capture_armed   (capture_armed),
+    .probe_capture_taking  (capture_taking),
+    .probe_capture_pending (capture_pending),
+    .\u_cdc.command_kind.q (command_kind)
   );
 
   // Start from a channel reset
@@ -153,6 +237,166 @@ module mutant_check (
     end
     if (gate_enable && !front_rst && !pass_start) begin
       assert (pad_mutant == pad);
+    end
+  end
+`endif
+
+`ifdef CHECK_PADDING_RUNNING
+  // Compare the flags wherever the last lane is out of idle
+  // A running lane never leaves a step of 3 modulo 4 untaken, and the sector and padded lengths
+  // are multiples of 4, so the mutant sets no flag early. A draining lane holds the step 32 past
+  // its segment's end, which is the padded length, and neither length is that step.
+  logic        ready;
+  logic        active;
+  logic        started;
+  logic [15:0] start_len;
+  logic [15:0] lag;
+
+  initial ready = 1'b0;
+
+  always @(posedge clk_ch) begin
+    if (sequencer_rst) begin
+      ready <= 1'b1;
+    end
+    if (job_state == 3'd0) begin
+      start_len <= sector_len;
+    end
+    if (front_rst) begin
+      started <= 1'b0;
+    end else if (pass_start) begin
+      started <= 1'b1;
+    end
+  end
+
+  assign active = running | draining | finishing;
+  assign lag = step - (address + 16'd39 - 16'(lead)) + 16'd8;
+
+  // Send one command at a time
+  // The fabric side loads its command kind with exactly one of ARM, START and ABORT before every
+  // command, but the model leaves the cut flip-flop free, which would let ARM and START arrive
+  // together and a capture run during a job.
+  always @* begin
+    assume (command_kind == 3'b001 || command_kind == 3'b010 || command_kind == 3'b100);
+  end
+
+  // Take the segment facts that padding_segments proves on the sequencer
+  always @* begin
+    if (!sequencer_rst && (job_state == 3'd4 || job_state == 3'd5)) begin
+      assume (seg_end[47:32] == padded_len);
+      assume (start_len != padded_len + 16'd32);
+      assume (seg_first[34:32] == 3'd0 && padded_len[2:0] == 3'd0);
+    end
+  end
+
+  always @* begin
+    if (ready) begin
+      // Compare the flags
+      if (active) begin
+        assert (pad_mutant == pad && tail_mutant == tail);
+      end
+      if (running && !step_taken && !front_rst) begin
+`ifdef CHECK_RUNNING_CONTROL
+        assert (step[1:0] != 2'd0);
+`else
+        assert (step[1:0] != 2'd3);
+`endif
+      end
+
+      // Check the facts that the datapath pair assumes
+      assert (gate_enable == (front_rst | pass_start | advance));
+      if (gate_enable && pad_mutant != pad) begin
+        assert (!feed_valid && (front_rst || pass_start));
+      end
+      if (gate_enable && !started) begin
+        assert (front_rst || pass_start);
+      end
+      if (pass_start && !front_rst) begin
+        assert (!feed_valid);
+        assert (!input_valid && !scaled_valid && !distance_valid && !branch_valid);
+        assert (!acs_valid && !pair_valid && !index_valid && !best_valid);
+        assert (!llr_own && own_stage == 4'd0 && !word_done);
+      end
+
+      // Track the pass state of the last lane and the capture during a job
+      if (!lane_rst) begin
+        assert (running + draining + finishing + done == 3'd1);
+        if (job_state != 3'd4 || pass_start) begin
+          assert (done);
+        end
+        if (pass_start) begin
+          assert (job_state == 3'd4);
+        end
+        if (!started) begin
+          assert (done);
+        end
+      end
+      if (job_state != 3'd0) begin
+        assert (!capture_armed && !capture_taking && !capture_pending);
+        assert (sector_len == start_len);
+      end
+      assert (sector_len[1:0] == 2'd0);
+
+      // Hold the segment end and the drain step
+      if (active && !lane_rst) begin
+        assert (last_step == seg_end[47:32] + 16'd30);
+      end
+      if (draining || finishing) begin
+        assert (step == last_step + 16'd1);
+      end
+
+      // Empty the datapath while draining
+      if (draining) begin
+        if (input_valid) assert (drain_count < 4'd1);
+        if (scaled_valid) assert (drain_count < 4'd2);
+        if (distance_valid) assert (drain_count < 4'd3);
+        if (branch_valid) assert (drain_count < 4'd4);
+        if (acs_valid) assert (drain_count < 4'd5);
+        if (pair_valid) assert (drain_count < 4'd6);
+        if (index_valid) assert (drain_count < 4'd7);
+        if (best_valid) assert (drain_count < 4'd8);
+        if (llr_own) assert (drain_count < 4'd9);
+        for (int k = 0; k < 4; k++) begin
+          if (own_stage[k]) assert (drain_count < 4'(10 + k));
+        end
+        if (word_done) assert (drain_count < 4'd14);
+      end
+      if (!running && !draining) begin
+        assert (!input_valid && !scaled_valid && !distance_valid && !branch_valid);
+        assert (!acs_valid && !pair_valid && !index_valid && !best_valid);
+        assert (!llr_own && own_stage == 4'd0 && !word_done);
+      end
+
+      // Align the step with the word position, the bit address and the beats
+      if (running) begin
+        if (!tail) begin
+          assert (step[1:0] == position[1:0]);
+          if (!entry_loaded[head]) begin
+            assert (position[1:0] == 2'd0);
+          end
+        end
+        assert (lag <= 16'd8);
+        assert (input_valid == (lag >= 16'd1));
+        assert (scaled_valid == (lag >= 16'd2));
+        assert (distance_valid == (lag >= 16'd3));
+        assert (branch_valid == (lag >= 16'd4));
+        assert (acs_valid == (lag >= 16'd5));
+        assert (pair_valid == (lag >= 16'd6));
+        assert (index_valid == (lag >= 16'd7));
+        assert (best_valid == (lag >= 16'd8));
+        assert (output_position[1:0] == address[1:0]);
+        if (llr_own) begin
+          assert (llr_beat_end == (step[2:0] == 3'd7));
+          if (flags[5]) assert (step[1:0] == 2'd3);
+        end
+        if (own_stage[0] && flags_residual[5]) assert (step[1:0] == 2'd0);
+        if (own_stage[1] && flags_partial[5]) assert (step[1:0] == 2'd1);
+        if (own_stage[2] && flags_product[5]) assert (step[1:0] == 2'd2);
+        if (own_stage[3] && flags_sum[5]) assert (step[1:0] == 2'd3);
+        if (word_done) assert (step[1:0] == 2'd0);
+        if (fifo_full[2] && !almost_full) assert (step[2:0] == 3'd0);
+        if (almost_full) assert (step[2:0] <= 3'd1);
+      end
+      assert (fifo_full[2] == (fifo_count >= 2'd2));
     end
   end
 `endif

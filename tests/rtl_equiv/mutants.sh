@@ -7,6 +7,7 @@ cd "$(dirname "$0")/../.." || exit 1
 folder=build/mutants
 limit=1200
 all_checks="drain drain_control padding padding_control drain_miter padding_miter control_miter"
+all_checks="$all_checks padding_segments segments_control padding_running running_control padding_datapath datapath_control datapath_cover"
 checks=$all_checks
 proved=0
 failed=0
@@ -25,6 +26,51 @@ probes="$probes probe_first_running gen_lane[0].u_lane.u_front.running"
 probes="$probes probe_first_draining gen_lane[0].u_lane.u_front.draining"
 probes="$probes probe_first_finishing gen_lane[0].u_lane.u_front.finishing"
 probes="$probes probe_first_done gen_lane[0].u_lane.u_front.pass_done probe_turn u_llr_out.turn"
+
+# Signals of the last lane, the output unit, the sequencer and the capture that padding_running reads
+last=gen_lane[2].u_lane
+probes="$probes probe_step $last.u_front.step probe_last_step $last.u_front.last_step"
+probes="$probes probe_position $last.u_front.position probe_head $last.u_front.head"
+probes="$probes probe_entry_loaded $last.u_front.entry_loaded probe_almost_full $last.u_front.almost_full"
+probes="$probes probe_feed_valid $last.u_front.feed_valid probe_advance $last.u_front.advance"
+probes="$probes probe_draining $last.u_front.draining probe_finishing $last.u_front.finishing"
+probes="$probes probe_drain_count $last.u_front.drain_count probe_done $last.u_front.pass_done"
+probes="$probes probe_queue_valid $last.u_front.queue_valid probe_word_done $last.u_residual.word_done"
+probes="$probes probe_input_valid $last.u_scale.input_valid probe_scaled_valid $last.u_scale.scaled_valid"
+probes="$probes probe_distance_valid $last.u_branch.distance_valid probe_branch_valid $last.u_branch.branch_valid"
+probes="$probes probe_acs_valid $last.u_acs.acs_valid probe_pair_valid $last.u_best.pair_valid"
+probes="$probes probe_index_valid $last.u_best.index_valid probe_best_valid $last.u_best.best_valid"
+probes="$probes probe_lead $last.u_output.lead probe_address $last.u_output.address"
+probes="$probes probe_output_position $last.u_output.position probe_llr_own $last.u_output.llr_own"
+probes="$probes probe_llr_beat_end $last.u_output.llr_beat_end probe_flags $last.u_output.flags"
+probes="$probes probe_own_stage $last.u_residual.own_stage probe_flags_residual $last.u_residual.flags_residual"
+probes="$probes probe_flags_partial $last.u_residual.flags_partial probe_flags_product $last.u_residual.flags_product"
+probes="$probes probe_flags_sum $last.u_residual.flags_sum probe_fifo_full u_llr_out.fifo_almost_full"
+probes="$probes probe_fifo_count u_llr_out.fifo_count[2] probe_flush u_sequencer.flush"
+probes="$probes probe_seg_first u_sequencer.seg_first probe_seg_end u_sequencer.seg_end"
+probes="$probes probe_capture_armed u_capture.armed probe_capture_taking u_capture.taking"
+probes="$probes probe_capture_pending u_capture.pad_pending"
+
+# Sequencer signals that padding_segments reads
+sequencer_probes="probe_job_state job_state probe_divide_count divide_count probe_segment_lane segment_lane"
+
+# Datapath registers that the padding flag reaches, in groups, and signals that the pair reads
+groups="probe_input_pad u_scale.input_pad probe_scaled_pad u_scale.scaled_pad"
+groups="$groups probe_distance_zero u_branch.distance_zero probe_branch_metric u_branch.g_branch*.metric_held"
+groups="$groups probe_decision u_acs.g_state*.decision_held probe_delta u_acs.g_state*.delta_held"
+groups="$groups probe_survivors u_survivors.g_state*.held probe_reliability u_reliability.g_state*.held"
+groups="$groups probe_index_survivor u_best.index_survivor probe_index_reliability u_best.index_reliability"
+groups="$groups probe_best_decision u_best.best_decision probe_best_magnitude u_best.best_magnitude"
+groups="$groups probe_magnitude_line u_output.magnitude_line probe_llr u_output.llr probe_history u_output.history"
+groups="$groups probe_residual u_residual.residual"
+groups="$groups probe_products u_residual.square_low,u_residual.square_high,u_residual.gradient_low,u_residual.gradient_high"
+groups="$groups probe_sums u_residual.square,u_residual.gradient_term"
+lane_probes="probe_input_valid u_scale.input_valid probe_scaled_valid u_scale.scaled_valid"
+lane_probes="$lane_probes probe_distance_valid u_branch.distance_valid probe_branch_valid u_branch.branch_valid"
+lane_probes="$lane_probes probe_acs_valid u_acs.acs_valid probe_pair_valid u_best.pair_valid"
+lane_probes="$lane_probes probe_index_valid u_best.index_valid probe_best_valid u_best.best_valid"
+lane_probes="$lane_probes probe_lead u_output.lead probe_llr_own u_output.llr_own"
+lane_probes="$lane_probes probe_own_stage u_residual.own_stage probe_word_done u_residual.word_done"
 
 # Print the summary and stop
 finish() {
@@ -59,6 +105,14 @@ build_model() {
     yosys -q -l "${target%.il}.log" -c tests/rtl_equiv/mutant_model.tcl > /dev/null 2>&1
 }
 
+# Build a formal model of one unit of the RTL
+# Usage: build_unit FILE MODULE TOP PROBES [GROUPS]
+build_unit() {
+  local target=$1 module=$2 top=$3 list=$4 sets=${5:-}
+  MODEL_RTL=rtl MODEL_FILE="$target" MODEL_NAME="$module" MODEL_TOP="$top" MODEL_PROBES="$list" \
+    MODEL_GROUPS="$sets" yosys -q -l "${target%.il}.log" -c tests/rtl_equiv/mutant_unit.tcl > /dev/null 2>&1
+}
+
 # Run one proof and judge it
 # Usage: prove NAME FOLDER SBY [TASK] EXPECTED
 prove() {
@@ -70,7 +124,10 @@ prove() {
   seconds=$(( $(date +%s) - start ))
   status=$(sed -n 's/.*DONE (\([A-Z]*\), rc=.*/\1/p' "$work/sby.log" | tail -n 1)
   grep -E "summary: (engine_0|.*failed assertion|counterexample)" "$work/sby.log" | sed 's/^.*summary: /  /'
-  if [ "$status" = "$expected" ] && [ "$expected" = PASS ]; then
+  if [ "$status" = "$expected" ] && [ "$expected" = PASS ] && [ "${name%_cover}" != "$name" ]; then
+    echo "PASS $name in $seconds s: every cover statement reached"
+    proved=$((proved + 1))
+  elif [ "$status" = "$expected" ] && [ "$expected" = PASS ]; then
     echo "PASS $name in $seconds s: proved for every input sequence from reset"
     proved=$((proved + 1))
   elif [ "$status" = "$expected" ] && [ "$expected" = FAIL ]; then
@@ -104,6 +161,7 @@ fi
 for check in $checks; do
   case "$check" in
     drain|drain_control|padding|padding_control|drain_miter|padding_miter|control_miter) ;;
+    padding_segments|segments_control|padding_running|running_control|padding_datapath|datapath_control|datapath_cover) ;;
     *)
       echo "usage: $0 [CHECK ...], CHECK one of: $all_checks" >&2
       stop "unknown check '$check'"
@@ -122,10 +180,28 @@ for check in $checks; do
   mkdir -p "$work"
   echo "building the models of $check in $work"
   case "$check" in
-    drain|drain_control|padding|padding_control)
+    padding_segments|segments_control)
+      build_unit "$work/sequencer.il" sequencer_design srd_sequencer "$sequencer_probes" || stop "$check: the sequencer model does not build, see $work/sequencer.log"
+      cp tests/rtl_equiv/mutant_segments.sv tests/rtl_equiv/mutant_segments.sby "$work/"
+      if [ "$check" = segments_control ]; then
+        prove "$check" "$work" mutant_segments.sby "$check" FAIL
+      else
+        prove "$check" "$work" mutant_segments.sby "$check" PASS
+      fi
+      ;;
+    padding_datapath|datapath_control|datapath_cover)
+      build_unit "$work/lane.il" lane_datapath srd_lane "$lane_probes" "$groups" || stop "$check: the datapath model does not build, see $work/lane.log"
+      cp tests/rtl_equiv/mutant_pair.sv tests/rtl_equiv/mutant_pair.sby "$work/"
+      if [ "$check" = datapath_control ]; then
+        prove "$check" "$work" mutant_pair.sby "$check" FAIL
+      else
+        prove "$check" "$work" mutant_pair.sby "$check" PASS
+      fi
+      ;;
+    drain|drain_control|padding|padding_control|padding_running|running_control)
       build_model "$work/design.il" srd_design "" "$probes" || stop "$check: the design model does not build, see $work/design.log"
       cp tests/rtl_equiv/mutant_check.sv tests/rtl_equiv/mutant_check.sby "$work/"
-      if [ "$check" = drain_control ]; then
+      if [ "$check" = drain_control ] || [ "$check" = running_control ]; then
         prove "$check" "$work" mutant_check.sby "$check" UNKNOWN
       elif [ "$check" = padding_control ]; then
         prove "$check" "$work" mutant_check.sby "$check" FAIL

@@ -57,9 +57,11 @@ Open points:
 - Two mutants survive the bench (3 and 97 in R9's numbering;
   `runs/mutants.rst`): no input sequence that was simulated tells them
   apart from the design at any port. A formal check
-  (`tests/rtl_equiv/mutants.sh`, run F1) proves the drain-check survivor
-  equivalent to the design in functional mode, and leaves the padding-flag
-  survivor undecided.
+  (`tests/rtl_equiv/mutants.sh`, runs F1 and F2) proves both survivors
+  equivalent to the design in functional mode. F2 splits the padding-flag
+  proof into three lemmas, whose combination, like one assumption about
+  the fabric side's command kind, is argued in `runs/mutants.rst` and not
+  checked by a tool.
 
 **RTL freeze.** The RTL was frozen at commit f10db26. Two changes have
 been made since, each with its reason from the sign-off's rtl check:
