@@ -5,8 +5,9 @@ The SoC places two copies of ``srd``, one for each actuator. Each copy is a
 flat hard block with its own clocks, resets, AHB-Lite slave and scan chains,
 and you integrate it from the hand-off views alone. Ports and registers are
 described in the interface description. The measured figures on this page
-are those of run R9 (Runs, Routed runs), and every table of them names its
-run.
+are those of run R10, the release 1.0 (Runs, Routed runs), and every table
+of them names its run. R10 rebuilt the design of run R9 exactly, so R9's
+figures are the same.
 
 Hand-off views
 --------------
@@ -77,7 +78,7 @@ hand-off SDC files already hold the block's own arrival at their corner in
 every port delay, so time the SoC with them at both corners to check the
 balance.
 
-.. table:: Clock figures of run R9 (final design, extracted, clock reports)
+.. table:: Clock figures of run R10 (final design, extracted, clock reports)
 
    =======  ======  ======  ==========  ==========  ==========  =======
    Clock    Corner  Sinks   Earliest    Mean        Latest      Skew
@@ -89,7 +90,7 @@ balance.
    clk_fab  fast    370     75.5        84.3        91.4        15.8
    =======  ======  ======  ==========  ==========  ==========  =======
 
-The ``clk_ch`` sinks include the eight SRAM clock pins. In R9 the registers
+The ``clk_ch`` sinks include the eight SRAM clock pins. In R10 the registers
 at the ports are within 16.7 ps of the mean for ``clk_ch`` and within 7.8 ps
 for ``clk_fab``, at every corner and in both modes (sign-off, clocks
 check).
@@ -160,7 +161,7 @@ hold paths read a few ps worse than in the block alone, because the SoC's
 tree and its parasitics at the clock ports differ from those the block was
 closed with.
 
-.. table:: Timing figures of run R9 (sign-off, extracted, 5% OCV)
+.. table:: Timing figures of run R10 (sign-off, extracted, 5% OCV)
 
    =====================  ==================  =============================
    Check                  Slack               Note
@@ -173,7 +174,7 @@ closed with.
 
 So the block keeps 2.09 ps of hold beyond the required 5 ps at the fast
 corner. The project's own target checks fail a run whose hold slack at the
-fast corner is below 5 ps in either mode; in R9 they read +7.09 ps in func
+fast corner is below 5 ps in either mode; in R10 they read +7.09 ps in func
 mode and +9.69 ps in shift mode, with the fast corner alone loaded.
 
 Resets
@@ -215,7 +216,7 @@ length returns the pattern inverted, and your test program must expect
 that. The lengths are set at each run, so take them from the run's scan
 report.
 
-.. table:: Scan chains of run R9
+.. table:: Scan chains of run R10
 
    ========  ========  =======  ============
    Chains    Clock     Length   scan_out
@@ -225,7 +226,7 @@ report.
    15        clk_fab   370      not inverted
    ========  ========  =======  ============
 
-R9's scan shift simulation on the final database shifted a pattern through
+R10's scan shift simulation on the final database shifted a pattern through
 every chain and found it at each ``scan_out`` after exactly the chain
 length, with this polarity.
 
@@ -241,7 +242,7 @@ the M9 straps of its grid, 1.6 um wide, which run north to south over the
 whole core with one strap of each net in every 10.8 um. Feed them from
 flip-chip bumps above the block.
 
-.. table:: Power figures of run R9 (sign-off)
+.. table:: Power figures of run R10 (sign-off)
 
    =================================  ==============================
    Figure                             Value

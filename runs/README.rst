@@ -48,7 +48,10 @@ sign-off refused its options (``--release`` with ``--record``) before it
 judged anything, and a separate ``signoff run`` later judged R8's final
 database. R9 is ``make signoff`` with ``--record`` in another fresh clone
 of 5bfbfed, uninterrupted: the first run that gave SIGNOFF PASS in one
-piece (``route_r9.rst``).
+piece (``route_r9.rst``). R10 is the release 1.0: ``make signoff`` with
+``--release`` in a fresh clone of fba9837, which holds R9's record,
+uninterrupted, SIGNOFF PASS (``release_r10.rst``). Its final database is
+R9's, byte for byte.
 
 =====  ===========  ===============  ======  ======  ======  =====  ========  ==========  =========
 Run    Commit       Stage            WNS     TNS     Hold    Over-  Router    Cells       Cell area
@@ -90,6 +93,8 @@ R9                  global route     +5.0    0       +14.5   0
 R9                  detailed route   +10.6   0       +6.5            0
 R9                  ECO, final       +13.6   0       +7.1    0      0         96,746      12,945
 R9                  sign-off         +13.62  0       +7.09   0      0         96,746      12,945
+R10    fba9837      detailed route   +10.6   0       +6.5    0      0
+R10                 sign-off         +13.62  0       +7.09   0      0         96,746      12,945
 =====  ===========  ===============  ======  ======  ======  =====  ========  ==========  =========
 
 Figures at the tree and global route are on estimated wires, those after

@@ -10,7 +10,7 @@ fakeram macros, three lanes, an AHB-Lite slave on a 400 MHz fabric clock and
 
 ![routed layout](runs/layout.png)
 
-The picture shows run R9's final database, drawn by `make picture`
+The picture shows run R10's final database, drawn by `make picture`
 (`flow/scripts/layout_shapes.py` and `routed_image.py`): the eight SRAM
 macros in outline in one row along the south edge, the standard cells
 coloured by unit, and the signal wires of M2 to M4 (grey) and M5 to M7
@@ -18,30 +18,33 @@ coloured by unit, and the signal wires of M2 to M4 (grey) and M5 to M7
 
 ## Status
 
-The design is **signed off** at commit 5bfbfed by run R9, one
-uninterrupted `make signoff VARIANT=r9 SIGNOFF_CORES=12
-SIGNOFF_FLAGS=--record` in a fresh clone with `build/` empty
-(`runs/route_r9.rst`). The sign-off gave SIGNOFF PASS with nothing
-pending, and the project's own checks passed beside it: scan shift
-through all 16 chains, the four-state reset check on the final netlist,
-insertion delay and skew of both clocks at each corner, utilization, the
-SLVT share, the 5 ps hold margin in both modes, and the hand-off views
-with their self-test. R9's figures are in `runs/signoff.csv`.
+**Release 1.0** is commit fba9837, tagged `v1.0`. Run R10 released it:
+one uninterrupted `make signoff VARIANT=r10 SIGNOFF_CORES=12
+SIGNOFF_FLAGS=--release` in a fresh clone of that commit with `build/`
+empty (`runs/release_r10.rst`). The sign-off gave SIGNOFF PASS with
+nothing pending, and its record check found every figure within the
+limits of run R9's record in `runs/signoff.csv`. R10 rebuilt R9's design
+exactly, so every figure below is R10's as well as R9's. The project's own
+checks passed beside the sign-off: scan shift through all 16 chains, the
+four-state reset check on the final netlist, insertion delay and skew of
+both clocks at each corner, utilization, the SLVT share, the 5 ps hold
+margin in both modes, and the hand-off views with their self-test.
 
 What the sign-off does not judge, or only estimates, as it says itself:
-the SRAM timing views are typical only, so paths through the macros, the
-macros' power and the drop are estimates; asap7 has no LVS deck, so the
-metal and vias were traced to the cells' pins and no device was
-extracted; equivalence and the rtl check compare only with `scan_en` and
-`test_mode` at 0; the drc deck ran on a sample of the die's windows.
+
+- The SRAM timing views are typical only, so paths through the macros,
+  the macros' power and the IR drop are estimates.
+- asap7 has no LVS deck, so the metal and vias were traced to the cells'
+  pins and no device was extracted.
+- Equivalence and the rtl check compare only with `scan_en` and
+  `test_mode` at 0. Scan is checked by the project's shift simulation.
+- The drc deck ran on 114 of the die's 570 windows, and 16 rules that
+  stock blocks break too are not judged.
 
 Open points:
 
-- Release 1.0 has not been made. It is one more clean `make signoff`,
-  with `SIGNOFF_FLAGS=--release`, of a commit that holds R9's record;
-  the sign-off refuses `--release` and `--record` in one run (R8).
 - The ECO reroutes every net when it adds or moves cells, which takes
-  about as long as the route stage (R9: 37 minutes, no marker). The cause
+  about as long as the route stage (R10: 40 minutes, no marker). The cause
   of the kept-wire router's markers and of its DRT-1231 stops (R5, R6) is
   not found.
 - The routed design misses the slew limit at 29 loads of one BUFx10 of
@@ -51,28 +54,27 @@ Open points:
   detailed routing (+10.6 against +15.1 ps), and the final design reads
   +13.6 ps. The ECO mends the slews with one buffer, and that is what
   sends it to the router.
-- The placed count is 96,746 standard cells in R9, 1.9 times the 50,000
-  of the requirements (the limit is 100,000), although three lanes is the
+- The placed count is 96,746 standard cells, 1.9 times the 50,000 of the
+  requirements (the limit is 100,000), although three lanes is the
   smallest allowed lane count.
-- Two mutants survive the bench (3 and 97 in R9's numbering;
-  `runs/mutants.rst`): no input sequence that was simulated tells them
-  apart from the design at any port. A formal check
-  (`tests/rtl_equiv/mutants.sh`, runs F1 and F2) proves both survivors
-  equivalent to the design in functional mode. F2 splits the padding-flag
-  proof into three lemmas, whose combination, like one assumption about
-  the fabric side's command kind, is argued in `runs/mutants.rst` and not
-  checked by a tool.
+- Two mutants survive the bench (3 and 97 in the release's numbering;
+  `runs/mutants.rst`), and the sign-off counts them. Formal checks
+  (`tests/rtl_equiv/mutants.sh`, runs F1 and F2, after the release) prove
+  both equivalent to the design in functional mode. F2 splits the
+  padding-flag proof into three lemmas, whose combination, like one
+  assumption about the fabric side's command kind, is argued in
+  `runs/mutants.rst` and not checked by a tool.
 
 **RTL freeze.** The RTL was frozen at commit f10db26. Two changes have
 been made since, each with its reason from the sign-off's rtl check:
 commit 5bc00ee declares five registered arrays packed, and commits 03fdab1
 to 8797099 (merged in eefa6b7) give every register of the RTL a partner of
 its own name in the synthesized netlist, so that the check pairs them
-(`runs/README.rst`, `runs/rtl_names.rst`). R6 to R9 made no RTL change. Any
+(`runs/README.rst`, `runs/rtl_names.rst`). R6 to R10 made no RTL change. Any
 further RTL change needs a reason from a report, a review or a failing
 test.
 
-The project's own checks passed on the final design of R9 (run by `make
+The project's own checks passed on the final design of R10 (run by `make
 signoff` beside the sign-off): scan shift through all 16 chains (16
 passed, 0 failed), the four-state reset check on the final netlist (18
 passed, 0 failed), clock insertion delay and skew at both corners,
@@ -81,29 +83,29 @@ utilization and SLVT share, the hold margin in both modes, and the views
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, both modes, every corner | 0 ps | +13.62 ps at SS (sign-off); +13.6 ps in the flow's final timing | R9, 5bfbfed |
-| Hold, both modes | 0 ps | +7.09 ps at FF (sign-off); +7.1 ps in the flow's final timing | R9 |
-| Hold margin at FF, both modes | 5 ps | +7.09 ps func, +9.69 ps shift (`hold_margin.tcl`, fast corner alone); +7.093 ps in both modes (sign-off) | R9 |
-| Die area | 55,200 to 55,220 um2 | 55,210.8 um2 | R9 |
-| Slew | 320 ps | pass (sign-off `electrical`), after one buffer in the ECO | R9 |
-| Clock slew | 60 ps | 56.7 ps at TT (sign-off `clocks`) | R9 |
-| Insertion delay / skew, clk_ch | 350 ps / 80 ps | 324.7 ps / 47.9 ps slow, 232.4 ps / 50.9 ps fast (own script, extracted) | R9 |
-| Insertion delay / skew, clk_fab | 350 ps / 80 ps | 125.3 ps / 14.8 ps slow, 91.4 ps / 15.8 ps fast (own script, extracted) | R9 |
-| Pass time, full sector, 3 lanes | 12,488 cycles | 12,413 cycles | R9 sign-off (bench `workload`) |
-| Bench, bit-exact to the model | all runs | 13 of 13 items on the RTL; 18 of 18 gate-level runs | R9 sign-off |
-| Mutants caught | 85% / 70% | 96.667% and 95% (29 of 30, 19 of 20), 2 survivors (runs/mutants.rst) | R9 sign-off |
-| Coverage, lines / branches | 90% | 99.1% / 98.0% (also in CI) | R9 sign-off |
-| RTL against the final netlist | every register | 13,072 of 13,072 registers (sign-off `rtl`) | R9 |
-| Placed cells | about 50,000 | 96,746 standard cells, 12,945.3 um2 (1.9 times; runs/lanes.rst) | R9 |
-| Utilization at the floorplan | 46% | 45.96% (48.20% final) | R9 |
-| Outline | 1.6 wide as tall | die 297.216 x 185.760 um, core 292.896 x 181.440 um | R9 |
-| Global-route overflow | none | 0 | R9 |
-| Router markers | none | 0 after detailed routing, 0 after the ECO's reroute | R9 |
-| Power, workload at TT | | 69.04 mW (sign-off) | R9 sign-off |
-| Static IR drop | 3% | 1.83% VDD, 1.81% VSS (sign-off) | R9 sign-off |
-| SLVT share | 35% of cells | 20.91% of standard cells | R9 |
+| Setup, both modes, every corner | 0 ps | +13.62 ps at SS (sign-off); +13.6 ps in the flow's final timing | R10, fba9837 |
+| Hold, both modes | 0 ps | +7.09 ps at FF (sign-off); +7.1 ps in the flow's final timing | R10 |
+| Hold margin at FF, both modes | 5 ps | +7.09 ps func, +9.69 ps shift (`hold_margin.tcl`, fast corner alone); +7.093 ps in both modes (sign-off) | R10 |
+| Die area | 55,200 to 55,220 um2 | 55,210.8 um2 | R10 |
+| Slew | 320 ps | pass (sign-off `electrical`), after one buffer in the ECO | R10 |
+| Clock slew | 60 ps | 56.7 ps at TT (sign-off `clocks`) | R10 |
+| Insertion delay / skew, clk_ch | 350 ps / 80 ps | 324.7 ps / 47.9 ps slow, 232.4 ps / 50.9 ps fast (own script, extracted) | R10 |
+| Insertion delay / skew, clk_fab | 350 ps / 80 ps | 125.3 ps / 14.8 ps slow, 91.4 ps / 15.8 ps fast (own script, extracted) | R10 |
+| Pass time, full sector, 3 lanes | 12,488 cycles | 12,413 cycles | R10 sign-off (bench `workload`) |
+| Bench, bit-exact to the model | all runs | 13 of 13 items on the RTL; 18 of 18 gate-level runs | R10 sign-off |
+| Mutants caught | 85% / 70% | 96.667% and 95% (29 of 30, 19 of 20), 2 survivors, both proved equivalent by runs F1 and F2 (runs/mutants.rst) | R10 sign-off |
+| Coverage, lines / branches | 90% | 99.1% / 98.0% (also in CI) | R10 sign-off |
+| RTL against the final netlist | every register | 13,072 of 13,072 registers (sign-off `rtl`) | R10 |
+| Placed cells | about 50,000 | 96,746 standard cells, 12,945.3 um2 (1.9 times; runs/lanes.rst) | R10 |
+| Utilization at the floorplan | 46% | 45.96% (48.20% final) | R10 |
+| Outline | 1.6 wide as tall | die 297.216 x 185.760 um, core 292.896 x 181.440 um | R10 |
+| Global-route overflow | none | 0 | R10 |
+| Router markers | none | 0 after detailed routing, 0 after the ECO's reroute | R10 |
+| Power, workload at TT | | 69.04 mW (sign-off) | R10 sign-off |
+| Static IR drop | 3% | 1.83% VDD, 1.81% VSS (sign-off) | R10 sign-off |
+| SLVT share | 35% of cells | 20.91% of standard cells | R10 |
 
-Run names refer to `runs/README.rst`, which gives the commit of each run.
+Run R9 (commit 5bfbfed, the same design) gave every figure of this table as well. Run names refer to `runs/README.rst`, which gives the commit of each run.
 
 ## Using the repository
 
@@ -148,8 +150,8 @@ inputs changes. On the build machine's 15 cores, run R8 took 139
 minutes from a clean checkout through the views and the project's own
 checks: 9 minutes from synthesis to the tree, 34 for global route, 40
 for detailed route and 38 for the ECO, which routed every net again.
-R9 took 162 minutes in all, 27 of them in its `signoff run`. The detailed router needs
-about 41 GB of memory, so nothing heavy should run beside it.
+R9 took 162 minutes in all, 27 of them in its `signoff run`, and the
+release run R10 took 161. The detailed router needs about 41 GB of memory, so nothing heavy should run beside it.
 
 ## Layout of the repository
 
