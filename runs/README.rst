@@ -93,7 +93,7 @@ R9                  global route     +5.0    0       +14.5   0
 R9                  detailed route   +10.6   0       +6.5            0
 R9                  ECO, final       +13.6   0       +7.1    0      0         96,746      12,945
 R9                  sign-off         +13.62  0       +7.09   0      0         96,746      12,945
-R10    fba9837      detailed route   +10.6   0       +6.5    0      0
+R10    fba9837      detailed route   +10.6   0       +6.5            0
 R10                 sign-off         +13.62  0       +7.09   0      0         96,746      12,945
 =====  ===========  ===============  ======  ======  ======  =====  ========  ==========  =========
 
