@@ -71,3 +71,13 @@ coverage and mutants 166 s, lane runs 42 s, flow through placement 390 s,
 report 119 s, check-floorplan 16 s, check-func and check-shift 98 s each,
 early sign-off 127 s. The build machine of this run is faster than the one
 of the trials above: R8's synthesis took 2 minutes against R6's 3.6.
+
+A clean clone of 4b2fe79 under an empty HOME, with ``PATH`` cut to the
+system's own folders, passed ``bash .ci/run`` with ``ci: 10 passed, 0
+failed`` in 559 s on an otherwise idle machine. With that path,
+``python3`` is Debian's, which refuses ``pip install`` (PEP 668), and the
+commit before it stopped at once on that error. ``.ci/run`` now installs
+the Debian package ``python3-pytest`` in that case. Its steps took: bench,
+coverage and mutants 161 s, lane runs 42 s, flow through placement 417 s,
+report 126 s, check-floorplan 18 s, check-func 105 s, check-shift 102 s,
+early sign-off 135 s.

@@ -140,7 +140,7 @@ in a fixed order as the steps end, the benches first. Every step runs even when
 another fails, except that the steps after placement count as failed when
 placement fails. The output ends with each step's result and time and the
 line `ci: N passed, M failed`, and the command fails when any step fails.
-A clean run of 5bfbfed took 521 s on the build machine's 15 cores
+A clean run of 4b2fe79 took 559 s on the build machine's 15 cores
 (`runs/ci_time.rst`).
 
 Make `build/` a link to a folder outside the checkout before a long run. The
