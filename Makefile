@@ -32,7 +32,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RTL := $(sort $(wildcard rtl/*.sv))
 SCRIPT_COMMON := flow/scripts/settings.tcl
 
-.PHONY: synth floorplan place cts grt route final gds picture views view-check own-checks targets signoff report check check-floorplan check-func check-shift clean FORCE bench bench-lanes model-test cases early ci x-reset scan-shift
+.PHONY: synth floorplan place cts grt route final gds picture hold-buffers correlation rc-fit views view-check own-checks targets signoff report check check-floorplan check-func check-shift clean FORCE bench bench-lanes model-test cases early ci x-reset scan-shift
 
 synth: $(NETLIST)
 floorplan: $(DB)/2_6_power.odb
@@ -92,7 +92,7 @@ $(eval $(call stage,3_1_place,place,$(DB)/2_6_power.odb,constraints/srd.sdc))
 $(eval $(call stage,3_2_stitch,stitch,$(DB)/3_1_place.odb))
 $(eval $(call stage,3_3_repair,repair,$(DB)/3_2_stitch.odb,constraints/srd.sdc))
 $(eval $(call stage,4_1_cts,cts,$(DB)/3_3_repair.odb,constraints/srd.sdc))
-$(eval $(call stage,5_1_grt,grt,$(DB)/4_1_cts.odb,constraints/srd.sdc))
+$(eval $(call stage,5_1_grt,grt,$(DB)/4_1_cts.odb,constraints/srd.sdc flow/scripts/layer_rc.tcl))
 $(eval $(call stage,5_2_route,route,$(DB)/5_1_grt.odb))
 # ECO_SKIP=1 passes the routed database through the ECO stage unchanged;
 # the stage's hash holds the setting, so the stage is redone when it changes.
@@ -135,6 +135,28 @@ picture: $(DB)/6_final.odb
 	@mkdir -p $(LOGS) $(REPORTS)
 	$(OPENROAD) -python flow/scripts/layout_shapes.py $(DB)/6_final.odb $(REPORTS)/layout_shapes.txt 2>&1 | tee $(LOGS)/layout_shapes.log
 	$(PYTHON_EXE) flow/scripts/routed_image.py $(REPORTS)/layout_shapes.txt $(REPORTS)/layout.png
+
+# Count the final database's hold buffers by class and stage
+# The stage databases beside it give each buffer the stage that inserted it.
+hold-buffers: $(DB)/6_final.odb
+	@mkdir -p $(LOGS) $(REPORTS)
+	DATABASE=$(DB)/6_final.odb $(OPENROAD) -no_init -exit flow/scripts/hold_buffers.tcl 2>&1 | tee $(LOGS)/hold_buffers.log
+
+# Compare the wire estimates with extraction on the final design
+# Each corner is read in a session of its own, as the sign-off reads it.
+CORRELATION := $(REPORTS)/correlation
+correlation: $(DB)/6_final.odb
+	@mkdir -p $(LOGS) $(CORRELATION)
+	for corner in slow fast; do \
+	  CORNER=$$corner DATABASE=$(DB)/6_final.odb SPEF=$(FINAL)/6_final.spef CORRELATION_DIR=$(CORRELATION) \
+	    LAYER_RC=flow/scripts/layer_rc.tcl $(OPENROAD) -no_init -exit flow/scripts/correlate.tcl > $(LOGS)/correlate_$$corner.log 2>&1 || exit 1; \
+	done
+	$(PYTHON_EXE) flow/scripts/correlate.py $(CORRELATION) | tee $(CORRELATION)/summary.txt
+
+# Fit wire resistance and capacitance per layer to the final extraction
+rc-fit: $(DB)/6_final.odb
+	@mkdir -p $(REPORTS)
+	$(PYTHON_EXE) flow/scripts/rc_fit.py $(FINAL)/6_final.def $(FINAL)/6_final.spef | tee $(REPORTS)/rc_fit.txt
 
 # Hand-off views
 # Everything that a top needs goes into one folder, which a manifest lists.
@@ -254,7 +276,7 @@ early: $(DB)/3_3_repair.odb
 own-checks: $(GDS) views
 	@failed=0; \
 	echo "Running the scan shift on the final database"; \
-	SCAN_DATABASE=$(DB)/6_final.odb bash tests/scan_shift/run.sh || failed=$$((failed + 1)); \
+	SCAN_DATABASE=$(DB)/6_final.odb SCAN_CHAINS=$(REPORTS)/scan_chains_tree.txt bash tests/scan_shift/run.sh || failed=$$((failed + 1)); \
 	echo "Running the four-state reset check on the final netlist"; \
 	bash tests/x_reset/run.sh --netlist $(FINAL)/6_final.v || failed=$$((failed + 1)); \
 	echo "Checking the clock, utilization and Vt targets"; \
@@ -274,7 +296,7 @@ targets: $(DB)/6_final.odb
 # fails the target. The own checks' output goes to own_checks.log, and
 # SIGNOFF_FLAGS passes options such as --record to the command.
 SIGNOFF_FLAGS ?=
-signoff: $(GDS) views picture
+signoff: $(GDS) views picture hold-buffers
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks > $(LOGS)/own_checks.log 2>&1 & own=$$!; \
 	$(SIGNOFF) run signoff/srd.toml -D variant=$(VARIANT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/srd || status=1; \

@@ -191,6 +191,157 @@ foreach entry $sram_clocks {
   incr index
 }
 
+# Reorder each chain leaf by leaf
+# Stitching ordered each band of flops by x before the tree existed, so on
+# run R10 three fifths of the scan hops under 40 ps of hold slack joined flops
+# on different leaf nets. The estimate's skew between two leaves is off by up
+# to 12 ps against extraction, and within one leaf by at most 6 ps on scan
+# hops, so the hold repair below gives same-leaf hops a smaller margin. Each chain keeps its
+# flops and its first and last flop, and takes the others one leaf at a time,
+# the leaves from west to east and the flops of a leaf by nearest neighbour.
+set chains {}
+set listing [open [file join $report_dir scan_chains.txt]]
+foreach line [split [read $listing] \n] {
+  if {[regexp {^(\d+) (\d+) (\S+)$} $line -> chain position name]} {
+    dict lappend chains $chain $name
+  }
+}
+close $listing
+if {[dict size $chains] != 16} {
+  error "scan_chains.txt lists [dict size $chains] chains, not 16"
+}
+
+proc flop_leaf {inst} {
+  return [[[$inst findITerm CLK] getNet] getName]
+}
+
+proc flop_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set hops_before 0
+set hops_after 0
+set detached {}
+set tree_listing [open [file join $report_dir scan_chains_tree.txt] w]
+puts $tree_listing "# chain position instance (SI takes the previous stage's QN, so each stage inverts)"
+dict for {chain names} $chains {
+  set flops {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "scan flop $name of chain $chain is not in the database"
+    }
+    lappend flops $inst
+  }
+  for {set index 1} {$index < [llength $flops]} {incr index} {
+    if {[flop_leaf [lindex $flops $index]] ne [flop_leaf [lindex $flops [expr {$index - 1}]]]} {
+      incr hops_before
+    }
+  }
+
+  # Group the inner flops by leaf
+  set first [lindex $flops 0]
+  set last [lindex $flops end]
+  set groups {}
+  foreach inst [lrange $flops 1 end-1] {
+    dict lappend groups [flop_leaf $inst] $inst
+  }
+  set ranked {}
+  dict for {leaf members} $groups {
+    set sum 0
+    foreach inst $members {
+      incr sum [lindex [flop_center $inst] 0]
+    }
+    set rank [expr {$sum / [llength $members]}]
+    if {$leaf eq [flop_leaf $first]} {
+      set rank -1
+    } elseif {$leaf eq [flop_leaf $last]} {
+      set rank 1e12
+    }
+    lappend ranked [list $rank $leaf]
+  }
+
+  # Walk each leaf from the flop nearest the previous one
+  set order [list $first]
+  lassign [flop_center $first] x y
+  foreach entry [lsort -real -index 0 $ranked] {
+    set members [dict get $groups [lindex $entry 1]]
+    while {[llength $members] > 0} {
+      set best 0
+      set best_distance -1
+      for {set index 0} {$index < [llength $members]} {incr index} {
+        lassign [flop_center [lindex $members $index]] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      set inst [lindex $members $best]
+      set members [lreplace $members $best $best]
+      lappend order $inst
+      lassign [flop_center $inst] x y
+    }
+  }
+  lappend order $last
+
+  # Connect each scan input to its new predecessor
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    set inst [lindex $order $index]
+    set previous [[[lindex $order [expr {$index - 1}]] findITerm QN] getNet]
+    set scan_input [$inst findITerm SI]
+    if {[$scan_input getNet] ne $previous} {
+      lappend detached [$scan_input getNet]
+      $scan_input disconnect
+      $scan_input connect $previous
+    }
+    if {[flop_leaf $inst] ne [flop_leaf [lindex $order [expr {$index - 1}]]]} {
+      incr hops_after
+    }
+  }
+  set position 0
+  foreach inst $order {
+    puts $tree_listing "$chain $position [$inst getName]"
+    incr position
+  }
+}
+close $tree_listing
+puts "Scan hops between leaves: $hops_before before reordering, $hops_after after"
+
+# Remove buffers left without loads
+# Placement repair buffered some scan hops, and a buffer that fed only the
+# scan input that moved now drives nothing.
+set removed 0
+while {[llength $detached] > 0} {
+  set net [lindex $detached 0]
+  set detached [lrange $detached 1 end]
+  if {[llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > 0 || $driver eq "" || [[$driver getMaster] isSequential]} {
+    continue
+  }
+  set input [$driver findITerm A]
+  if {$input eq "NULL"} {
+    error "[$driver getName] drives nothing and is not a buffer"
+  }
+  lappend detached [$input getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  incr removed
+}
+puts "Buffers removed with their scan hops: $removed"
+
 # Re-source the constraints on the built tree
 # With the tree built, the port budgets count from the registers' mean clock
 # arrival at each corner (a reference pin), as the sign-off reads them.
@@ -209,10 +360,11 @@ report_worst_slack -min
 report_clock_skew
 
 # Repair setup at the slow corner and hold at the fast corner
-# The hold margin leaves room for the change from estimated to extracted wires.
+# The hold margins are a step under global route's, which tops them up on its
+# closer estimate.
 repair_design -max_wire_length 100
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 15
+repair_hold_by_class 12 15
 
 # Legalize and check
 detailed_placement

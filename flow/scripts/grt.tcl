@@ -5,10 +5,21 @@ source [file join [file dirname [info script]] settings.tcl]
 open_stage_corners 4_1_cts
 set_propagated_clock [all_clocks]
 
+# Estimate the routed wires with the layers fitted to extraction
+source [file join [file dirname [info script]] layer_rc.tcl]
+
+# Log the time of each step
+set step_start [clock seconds]
+proc step_time {step} {
+  puts [format "Step time: %-28s %5d s" $step [expr {[clock seconds] - $::step_start}]]
+  set ::step_start [clock seconds]
+}
+
 # Route globally
 pin_access
 global_route -congestion_iterations 30 -verbose \
   -congestion_report_file [file join $report_dir congestion_grt.rpt]
+step_time "global route"
 
 # Report timing on the routed wires before repair
 estimate_parasitics -global_routing
@@ -25,18 +36,19 @@ repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 100
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
+step_time "slew repair"
 
 # Repair setup and hold on the routed wires
-# The margins cover the change from these estimates to the extracted wires.
-# On run R6 the worst hold fell from +10.1 ps here to +3.1 ps extracted at the
-# fast corner, because the extracted clock branches are 10 to 15 ps faster
-# than estimated and not evenly so, while the data paths changed by under
-# 1 ps. A hold margin of 16 ps leaves the 5 ps target with about 3 ps to
-# spare. The setup margin of 10 ps keeps the single path that set run R6's
-# setup figure (+11.9 ps after routing, +5.1 ps here) clear of it.
+# The setup margin of 10 ps keeps the single path that set run R6's setup
+# figure (+11.9 ps after routing, +5.1 ps here) clear of it. The hold margins
+# cover the change from this estimate to the extracted wires, which on run
+# R10 was at most 7 ps for paths within one leaf net and 12 ps between
+# leaves, so 13 and 16 ps leave the 5 ps target about 1 ps to spare.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 16
+step_time "setup repair"
+repair_hold_by_class 13 16
+step_time "hold repair"
 
 # Repair the slews again after the timing repair
 # On run R7 this stage's setup repair and 2,284 hold buffers came after its
@@ -47,11 +59,13 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental \
   -congestion_report_file [file join $report_dir congestion_grt_repair.rpt]
+step_time "second slew repair"
 
 # Repair antennas with diodes before detailed routing
 repair_antennas -iterations 5 -ratio_margin 20
 check_placement
 check_antennas
+step_time "antenna repair"
 
 # Report the result
 estimate_parasitics -global_routing

@@ -6,6 +6,14 @@ open_stage 3_2_stitch
 # Estimate the wires from the global placement
 estimate_parasitics -placement
 
+# Bound the fanout of signal nets
+# Keep every net to 64 loads, because the global route underestimates the slew
+# of larger nets by more than its repair margin. On run R10 one BUFx10 of the
+# output unit drove 94 loads over 11 by 20 um. The router chained them on M2
+# and M3 through 288 vias, and the extracted slew at its far loads was 333 ps
+# against 246 ps estimated at global route (limit 320 ps).
+set_max_fanout 64 [current_design]
+
 # Repair slew, capacitance, fanout and long wires
 # No wire may run over 100 um. Without a bound, 139 um repeater hops of the
 # capture bus to the sample banks passed here on the placement estimate, and

@@ -326,3 +326,53 @@ proc clock_source {net} {
   }
   return [list "" $gated]
 }
+
+# Repair hold by class of path
+# The estimate's hold error against extraction comes mostly from the skew
+# between leaf nets. In run R10, paths whose launch and capture registers
+# share a leaf read at most 7 ps more hold at global route than extracted,
+# and other paths up to 12 ps more. Every path is first repaired to the
+# same-leaf margin, and a second pass repairs all but the same-leaf paths to
+# the wider margin.
+proc repair_hold_by_class {same_leaf_margin other_margin} {
+  puts "Hold repair, every path to $same_leaf_margin ps"
+  repair_timing -hold -hold_margin $same_leaf_margin
+
+  # Leave out same-leaf paths
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set registers {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isOutputSignal] && [$master isSequential] && ![$master isBlock]
+          && ![string match ICG* [$master getName]]} {
+        dict set registers [string map {\\ {}} [[$iterm getInst] getName]] 1
+      }
+    }
+    if {[dict size $registers] < 2} {
+      continue
+    }
+    set cells {}
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+      set cell [get_cells -of_objects $pin]
+      if {[dict exists $registers [get_full_name $cell]]} {
+        lappend cells $cell
+      }
+    }
+    if {[llength $cells] != [dict size $registers]} {
+      error "[llength $cells] of the [dict size $registers] registers on [$net getName] were found"
+    }
+    set_false_path -hold -from $cells -to $cells
+    lappend leaves $cells
+  }
+  puts "Hold repair, paths between leaves, ports and SRAMs to $other_margin ps ([llength $leaves] leaves left out)"
+  repair_timing -hold -hold_margin $other_margin
+
+  # Restore the hold checks
+  foreach cells $leaves {
+    unset_path_exceptions -hold -from $cells -to $cells
+  }
+}

@@ -35,12 +35,13 @@ run() {
 command -v openroad > /dev/null || { echo "targets: openroad is missing"; exit 1; }
 mkdir -p "$logs"
 
-# Measure the clocks at each corner, then the areas, the Vt mix and the hold margin
+# Measure the clocks at each corner, then the areas, the Vt mix, the hold margin and the hold buffers
 run clock_slow flow/scripts/clock_report.tcl slow
 run clock_fast flow/scripts/clock_report.tcl fast
 run targets flow/scripts/targets.tcl
 run hold_func flow/scripts/hold_margin.tcl fast func
 run hold_shift flow/scripts/hold_margin.tcl fast shift
+run hold_buffers flow/scripts/hold_buffers.tcl
 
 echo "targets: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 5 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 6 ]
