@@ -143,6 +143,36 @@ def compare(directory, corner, worst, hold_target, low, high):
                 continue
             print(f"{name:27} {model:21} {summary(errors)} {hold_target + max(errors):+7.2f}")
 
+    # Split the error of register paths into skew and data
+    print()
+    print(f"register-to-register hold error within {low:.0f} to {high:.0f} ps, split into the skew's part and the data's")
+    print(f"{'model':21} {'count':>6} {'corr':>6} {'skew sigma':>11} {'skew max':>9} {'data sigma':>11} {'data max':>9}")
+    starts = {row[0]: row[1] for row in read_table(os.path.join(directory, f"classes_{corner}.tsv"), 4)}
+    for model, (endpoints, clocks) in models.items():
+        totals = []
+        skews = []
+        for pin, kind in classes.items():
+            if not kind.startswith(("scan hop", "functional")):
+                continue
+            estimate = endpoints.get(pin, (None, None))[1]
+            actual = extracted[pin][1]
+            if estimate is None or actual is None or not low <= estimate < high:
+                continue
+            capture = pin.rsplit("/", 1)[0] + "/CLK"
+            launch = starts[pin].rsplit("/", 1)[0] + "/CLK"
+            capture_error = clocks[capture][1] - extracted_clocks[capture][1]
+            launch_error = clocks[launch][1] - extracted_clocks[launch][1]
+            totals.append(estimate - actual)
+            skews.append(launch_error - capture_error)
+        if len(totals) < 2:
+            print(f"{model:21} {len(totals):6d} endpoints")
+            continue
+        totals = numpy.array(totals)
+        skews = numpy.array(skews)
+        data = totals - skews
+        print(f"{model:21} {len(totals):6d} {numpy.corrcoef(totals, skews)[0, 1]:6.2f} "
+              f"{skews.std():11.2f} {skews.max():+9.2f} {data.std():11.2f} {data.max():+9.2f}")
+
 
 def main():
     parser = argparse.ArgumentParser()
