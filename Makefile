@@ -92,7 +92,7 @@ $(eval $(call stage,3_1_place,place,$(DB)/2_6_power.odb,constraints/srd.sdc))
 $(eval $(call stage,3_2_stitch,stitch,$(DB)/3_1_place.odb))
 $(eval $(call stage,3_3_repair,repair,$(DB)/3_2_stitch.odb,constraints/srd.sdc))
 $(eval $(call stage,4_1_cts,cts,$(DB)/3_3_repair.odb,constraints/srd.sdc))
-$(eval $(call stage,5_1_grt,grt,$(DB)/4_1_cts.odb,constraints/srd.sdc flow/scripts/layer_rc.tcl))
+$(eval $(call stage,5_1_grt,grt,$(DB)/4_1_cts.odb,constraints/srd.sdc))
 $(eval $(call stage,5_2_route,route,$(DB)/5_1_grt.odb))
 # ECO_SKIP=1 passes the routed database through the ECO stage unchanged;
 # the stage's hash holds the setting, so the stage is redone when it changes.

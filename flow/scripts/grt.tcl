@@ -5,9 +5,6 @@ source [file join [file dirname [info script]] settings.tcl]
 open_stage_corners 4_1_cts
 set_propagated_clock [all_clocks]
 
-# Estimate the routed wires with the layers fitted to extraction
-source [file join [file dirname [info script]] layer_rc.tcl]
-
 # Log the time of each step
 set step_start [clock seconds]
 proc step_time {step} {
