@@ -81,11 +81,22 @@ clock arrival          fast    +10.3 / 4.0    +25.3 / 3.3   +17.6 / 3.0   +21.6 
 =====================  ======  =============  ============  ============  =============
 
 Each cell gives the mean and the standard deviation. With the fitted layers
-the global-route estimate is closer to extraction in every row. Both
-estimates are pessimistic for setup and put the clock pins later than
-extracted. The fitted means made the placement estimate's hold error wider,
-so the placement estimate keeps the platform's figures and only global
-route takes ``layer_rc.tcl``.
+the global-route estimate is closer to extraction on average in every row,
+but its optimistic tail for setup grows: the worst endpoint at the slow
+corner reads 42 ps more slack than extracted, against 16 ps with the
+platform's figures, and a dozen of the update unit's gain registers read
+24 to 42 ps too much. The fit is per micron of routed wire. The estimate's
+routes have fewer vias and jogs than the router's, so lower figures per
+micron make it faster than the routed wire, where the platform's higher
+figures had made up for them.
+
+Trial T1 (below) used the fitted layers at global route. Its global route
+repaired setup to +14.2 ps, and the routed and extracted design read
+-24.5 ps at the slow corner on lane 0's branch-metric to add-compare-select
+path (launch clock 296 ps, capture 246 ps). The flow therefore keeps the
+platform's figures for both estimates, and ``flow/scripts/layer_rc.tcl``
+holds the fit for the correlation only. The fitted means made the
+placement estimate's hold error wider too.
 
 Hold error by class
 -------------------
@@ -120,7 +131,6 @@ and misjudges the skew between leaves.
 What 1.1 takes from this
 ------------------------
 
-- Global route estimates with the fitted layers (``flow/scripts/layer_rc.tcl``).
 - Hold is repaired by class: every path to a same-leaf margin, then every
   path except those within one leaf net to the wider margin
   (``repair_hold_by_class`` in ``flow/scripts/settings.tcl``), 12 and
@@ -130,7 +140,43 @@ What 1.1 takes from this
 - The tree stage reorders each scan chain leaf by leaf, so that most scan
   hops fall into the same-leaf class. On R10's placement, hops between
   leaves fall from 7,818 to 777 of 13,000.
+- Both estimates keep the platform's layer figures (above).
 
-Not measured here: the error on a design built with these changes, which
-the runs of 1.1 give, and the error at the slow corner's hold, which is far
-from any limit.
+Trial T1
+--------
+
+T1 ran the tree, global route and detailed route stages of commit 0075481
+(chains by leaf, hold by class at 12/15 and 12/16 ps, fitted layers at
+global route) from R10's placed database, at 4 to 12 threads, without the
+fanout bound that placement repair has since.
+
+=================  ==============  ==============
+Figure             R10             T1
+=================  ==============  ==============
+hold buffers,      8,245           2,323
+tree stage
+hold buffers,      2,284           209
+global route
+global route       35.5 min        21.0 min
+stage time
+setup at global    +5.0 ps         +14.2 ps
+route (estimate)
+routed setup,      +10.6 ps        -24.5 ps
+SS, extracted
+routed hold, FF,   +6.5 ps (both   +5.42 ps func,
+extracted          corners)        +5.60 ps shift
+routed slew and    29 slew         none
+capacitance        misses (27 at
+                   one buffer)
+=================  ==============  ==============
+
+The routed figures are from the route stage's SPEF with the sign-off's
+constraints, each corner alone (``hold_margin.tcl`` for hold), where
+R10's are the flow's own readings with both corners loaded, about 1 ps
+under the fast corner alone for hold. The hold
+classes held the 5 ps target with 2,532 hold buffers in place of 10,529.
+The setup miss is the fitted layers' (above).
+
+Not measured here: the error on a design built with the adopted changes,
+which the runs of 1.1 give, and the error at the slow corner's hold, which
+is far from any limit.
