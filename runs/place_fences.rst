@@ -25,7 +25,7 @@ along the north edge, 12 um at the west edge, 16 um at the east edge and
 
 The regions are removed after global placement, so repair, the tree and
 global route are unchanged. The change is kept as ``place_fences.patch``
-(``git apply runs/place_fences.patch`` on commit 9cc5814), since the flow
+(``git apply runs/place_fences.patch`` on commit 82fa190), since the flow
 does not use it. The trial started from R10's
 ``2_6_power.odb`` and ran ``place``, ``stitch``, ``repair``, ``cts`` and
 ``grt`` at NUM_CORES 4 (R10 used 8), on a machine shared with other
