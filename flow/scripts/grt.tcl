@@ -58,6 +58,17 @@ global_route -end_incremental \
   -congestion_report_file [file join $report_dir congestion_grt_repair.rpt]
 step_time "second slew repair"
 
+# Repair setup once more
+# On the first global route of commit a025c32, setup fell from +14.5 ps after
+# the setup repair to -18.3 ps at the end of the stage, on lane 0's branch
+# metric to add-compare-select paths. A last setup repair on that database
+# brought it back to +13.3 ps without a hold or slew miss.
+global_route -start_incremental
+repair_timing -setup -setup_margin 10
+detailed_placement
+global_route -end_incremental
+step_time "last setup repair"
+
 # Repair antennas with diodes before detailed routing
 repair_antennas -iterations 5 -ratio_margin 20
 check_placement
