@@ -63,6 +63,7 @@ step_time "second slew repair"
 # the setup repair to -18.3 ps at the end of the stage, on lane 0's branch
 # metric to add-compare-select paths. A last setup repair on that database
 # brought it back to +13.3 ps without a hold or slew miss.
+estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 10
 detailed_placement
