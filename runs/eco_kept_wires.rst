@@ -1,0 +1,75 @@
+ECO with the other wires kept
+=============================
+
+The ECO stage repairs the routed, extracted design and routes what it
+changed. From run R5 on, the router stopped with DRT-1231 ("Pin ... does
+not have access point") whenever it kept the other wires (R5, R6), on a pin
+of a net that the ECO had not touched, so the stage drops every wire and
+routes the whole design again, which took 40 minutes in R10. Run R7's
+record put the cause down to pin access computed afresh in the ECO session.
+That is not the cause.
+
+Pin access is the same in both sessions
+---------------------------------------
+
+The route stage stores its access points in the database, on every master
+pin and every instance, and they survive ``write_db`` and ``read_db``. A
+fresh ``pin_access`` on R10's ``5_2_route.odb`` (4 threads, 364 s, 1.07 GB)
+gave the same access points and the same preferred point for all 340,927
+signal pins, including both pins at which R5's and R6's ECOs stopped. After
+R10's two Vt swaps, 92 instances of the two swapped masters took a new class
+index, and no access point moved.
+
+Kept wires that end short of an access point
+--------------------------------------------
+
+``flow/scripts/wire_access.tcl`` (``off_access_nets``) reads every routed
+wire end and via on a pin and compares it with the pin's access points. On
+R10's routed database every one of the 300,600 M1 to V1 vias lies on an
+access point. Of 37,879 M2 wire ends and V2 vias on the M2 pins of scan
+flops (D, SI, SE), 71 lie away from every access point, with the pin metal
+closing the gap. All 71 lie on vertical gcell lines, 70 of them on columns
+2 or 5 (mod 7), which is where the router's second and third passes put the
+edges of their worker boxes when some wires already exist. In such a box
+the router finds the kept wire's end on the pin and none of the pin's
+access points, and DRT-1231 stops it. R6's ECO stopped in its third pass on
+``gen_lane[2].u_lane/u_residual/sample_line[28]$_DFF_P_/D``, one of the 71,
+touched at x = 208.620 um (gcell column 366, which is 2 mod 7), with its
+access points from 208.629 to 208.737 um. R5's pin could not be checked,
+since R5's routed database no longer exists.
+
+The scan fails as it should on bad input: with every access point shifted
+by one track it flags 92,649 nets, and on the unrouted ``5_1_grt.odb`` it
+stops with "no wire meets a pin".
+
+Trial
+-----
+
+``flow/scripts/eco_trial.tcl`` repeats R10's ECO on a copy of R10's
+``5_2_route.odb`` and ``5_2_route.spef`` (in ``build/flow/eco_trial/db``):
+the two Vt swaps, the repair that adds one buffer
+(``u_llr_out/load_slew24637``), legalization of the new cell only, and then
+a detailed route that keeps every wire except those of the changed nets and
+the 71. It runs as ``FLOW_VARIANT=eco_trial openroad -no_init -exit
+flow/scripts/eco_trial.tcl`` once R10's ``5_2_route.odb``,
+``5_2_route.spef`` and ``module_paths.txt`` are copied into that folder. It
+dropped 72 nets' wires and ran at 12 threads::
+
+    Pass 0: 670 markers
+    Pass 1: 146 markers
+    Pass 2: 92 markers
+    Pass 3: 7 markers
+    Pass 4: 7 markers
+    Pass 5: 0 markers
+    Router ran 1530 s
+
+No DRT-1231, no marker after the sixth pass, no antenna violation, and no
+unrouted net. The router took 25.5 minutes against the 40 of R10's ECO,
+which dropped every wire, at a peak of 40.8 GB. The first pass still reports
+several hundred markers, which the kept-wire router cleared in the later
+passes. Their cause is not known, because a check of the unchanged routed
+database alone (``drt::check_drc``) needed more memory than could be spared
+beside the other runs.
+
+The change to ``flow/scripts/eco.tcl`` that keeps the wires in the flow is
+kept as ``eco_kept_wires.patch``.
