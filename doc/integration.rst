@@ -9,6 +9,15 @@ are those of run R10, the release 1.0 (Runs, Routed runs), and every table
 of them names its run. R10 rebuilt the design of run R9 exactly, so R9's
 figures are the same.
 
+Release 1.1 is not released yet. It changes the flow alone, so its pins,
+outline, layers and port budgets are to stay those of 1.0, and its
+abstract is compared with 1.0's before release (``tests/views/compare_lef.py``).
+You will get new timing views, SPEF, SDC and clock figures with it. The
+registers of each scan chain also come in another order, taken leaf by
+leaf of the clock tree, while each chain keeps its registers, length and
+polarity, so test patterns must be generated again from 1.1's netlist and
+its ``scan_chains_tree.txt``.
+
 Hand-off views
 --------------
 

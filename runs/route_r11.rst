@@ -1,0 +1,115 @@
+Record run R11
+==============
+
+R11 is ``make signoff VARIANT=r11 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record``
+in a fresh clone of commit 82cc769 with ``build/`` empty, on the build
+machine's 15 cores (the flow at NUM_CORES 8, the sign-off at ``-j 12``).
+Its RTL, pins and testbench are release 1.0's. Only the flow changed:
+
+- Placement repair bounds fanout at 64 (``slew_fanout.rst``).
+- The tree stage reorders each scan chain leaf by leaf and writes
+  ``scan_chains_tree.txt``, which the final shift check reads.
+- The tree stage and global route repair hold by class, every path to a
+  same-leaf margin and all but same-leaf paths to the wider one
+  (``correlation.rst``).
+- Global route logs the time of each step and repairs setup once more
+  after its second slew repair.
+- ``make signoff`` counts the hold buffers by class and stage
+  (``flow/scripts/hold_buffers.tcl``), and the targets check holds them to
+  half of 1.0's.
+
+Three starts stopped
+--------------------
+
+Three earlier starts of this run, each in a fresh clone, were stopped by
+hand once their figures showed a fault in the commit, and they count as
+trials:
+
+=========  ========  ============================================================
+Commit     Stopped   Cause
+=========  ========  ============================================================
+0075481    route     global route estimated with the fitted layers, which trial
+                     T1 (run beside it) then routed to -24.5 ps of setup
+                     (``correlation.rst``)
+a025c32    route     global route ended at -18.3 ps of setup (estimate)
+8026973    route     its last setup repair read stale wires and left -18.3 ps
+=========  ========  ============================================================
+
+On a025c32 the global route's setup fell in two steps after its setup
+repair, which a copy of the stage with a timing report after each step
+showed on that start's tree database::
+
+    Step time: setup repair                    47 s
+    worst slack max 14.48
+    Step time: hold repair                    195 s
+    worst slack max 1.95
+    Step time: second slew repair             201 s
+    worst slack max -18.32
+
+The hold repair may take setup down to zero, and the second slew repair
+does not look at setup at all. Its buffers and the legalization after them
+slowed lane 0's branch metric to add-compare-select paths by 20 ps. A
+setup repair on that start's global-route database brought it back to
++13.26 ps with hold unchanged at +13.05 ps and no slew miss, so global route
+now repairs setup once more at its end. Commit 8026973 added that repair
+without estimating the wires first, so it saw +1.95 ps and changed one
+cell. Commit 82cc769 estimates them.
+
+Stages
+------
+
+=================  ==========  ==========  =========  ==============================================
+Stage              Setup WNS   Hold WNS    Time       Note
+                   (ps)        (ps)        (s)
+=================  ==========  ==========  =========  ==============================================
+placement                                  176
+placement repair                           62         fanout bound of 64
+tree               +15.7       +10.0       215        scan hops between leaves 7,818 to 777; 1,916
+                                                      hold buffers to 12 ps, then 538 to 15 ps
+global route       +13.26      +13.05      1,552      104 hold buffers to 13 ps, 158 to 16 ps;
+                                                      the ECO trial shared the machine
+detailed route     +4.10       +7.09 func, 2,251      extracted, each corner alone; 0 markers,
+                               +5.89 shift            672,516 um, 959,562 vias; no slew or
+                                                      capacitance miss
+=================  ==========  ==========  =========  ==============================================
+
+R10's global route took 2,132 s and its detailed route 2,215 s; its routed
+design read +10.6 ps of setup with 29 slew misses (27 of them at the output
+unit's 94-load net, ``slew_fanout.rst``). R11's routed design has no slew
+or capacitance miss, so the fanout bound did what it was meant to.
+
+Global route's steps took 291 s (route), 693 s (slew repair), 38 s (setup
+repair), 220 s (hold repair), 209 s (second slew repair), 34 s (last setup
+repair) and 15 s (antennas). The slew repair with its incremental route is
+the longest step, and the hold repair, which took most of R7's 64 minutes,
+now takes under 4 minutes.
+
+Setup after routing
+-------------------
+
+Global route read +13.26 ps, and the routed, extracted design +4.10 ps at
+the slow corner, on lane 0's branch-metric to add-compare-select path
+(``gen_lane[0].u_lane/u_acs/g_state[5].delta_held[1]``). R10's global route
+had read +4.97 ps and its routed design +10.6 ps, with its worst path in the
+output unit. The global-route estimate is pessimistic on average but not on
+lane 0's branch-metric paths, and the last setup repair now leaves the
+stage's worst path near the 10 ps margin, where R10's stage left it near
++5 ps and the routed wires then gained. 1.1's setup target of +10 ps is
+therefore missed at this stage by 5.9 ps.
+
+Hold after routing
+------------------
+
+At the fast corner alone, with the sign-off's constraints, the routed
+design reads +7.09 ps in func mode and +5.89 ps in shift mode, so the 5 ps
+margin holds with 2,716 hold buffers in place of R10's 10,529. The ECO
+stage reads hold with both corners loaded and the flow's constraints, where
+``scan_en`` is free, and there it read +4.7 ps, under its 5 ps trigger::
+
+    Worst setup 4.1 ps, worst hold 4.7 ps (target 5.0 ps), 0 slew and 0 capacitance misses
+    ECO cells new or resized: 2
+    ECO nets whose wires were dropped: 90178
+
+So the ECO repaired two cells and, as the flow of 82cc769 still does,
+routed every net again. The change that keeps the other wires
+(``eco_kept_wires.rst``) is not in this commit.

@@ -16,19 +16,66 @@ macros in outline in one row along the south edge, the standard cells
 coloured by unit, and the signal wires of M2 to M4 (grey) and M5 to M7
 (dark), without the supply grid.
 
+## Releases
+
+A release is named by its commit. The repository holds no tags.
+
+| Release | Commit | Runs | What changed |
+|---|---|---|---|
+| 1.0 | fba9837 | R9 (`--record`, of 5bfbfed), R10 (`--release`) | the first signed-off design |
+| 1.1, not released | 82cc769 is the latest candidate | R11 (`--record`) | the flow alone, with the RTL, pins, abstract and testbench of 1.0: a fanout bound at placement repair, scan chains reordered by clock leaf after the tree, hold repaired by class of path, a last setup repair at global route, and the hold buffers counted by class |
+
 ## Status
 
-**Release 1.0** is commit fba9837, tagged `v1.0`. Run R10 released it:
-one uninterrupted `make signoff VARIANT=r10 SIGNOFF_CORES=12
-SIGNOFF_FLAGS=--release` in a fresh clone of that commit with `build/`
-empty (`runs/release_r10.rst`). The sign-off gave SIGNOFF PASS with
-nothing pending, and its record check found every figure within the
-limits of run R9's record in `runs/signoff.csv`. R10 rebuilt R9's design
-exactly, so every figure below is R10's as well as R9's. The project's own
-checks passed beside the sign-off: scan shift through all 16 chains, the
-four-state reset check on the final netlist, insertion delay and skew of
-both clocks at each corner, utilization, the SLVT share, the 5 ps hold
-margin in both modes, and the hand-off views with their self-test.
+**Release 1.0** is commit fba9837. Run R10 released it: one uninterrupted
+`make signoff VARIANT=r10 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--release` in a
+fresh clone of that commit with `build/` empty (`runs/release_r10.rst`).
+The sign-off gave SIGNOFF PASS with nothing pending, and its record check
+found every figure within the limits of run R9's record. R10 rebuilt R9's
+final database byte for byte. A later clean-clone `make signoff
+SIGNOFF_FLAGS=--release` of fba9837 under the default variant also gave
+SIGNOFF PASS with R10's figures, but its final database has another
+checksum. R9 (variant `r9`) and R10 (variant `r10`) matched each other, so
+the variant's name alone does not explain it, and the cause is not known.
+The project's own checks passed beside the sign-off: scan shift through all
+16 chains, the four-state reset check on the final netlist, insertion delay
+and skew of both clocks at each corner, utilization, the SLVT share, the
+5 ps hold margin in both modes, and the hand-off views with their
+self-test.
+
+**Release 1.1** is not released. It is to be a drop-in replacement for 1.0
+with fewer cells, less power and a shorter run, from a change of the flow
+alone. RTL, `design.json`, `tb/`, the constraints and the sign-off
+configuration are those of fba9837. What it has so far:
+
+- The estimates of the tree stage and of global route were compared with
+  extraction on R10 (`runs/correlation.rst`, `make correlation` and `make
+  rc-fit`). The hold error is at most 7 ps for paths within one clock leaf
+  and up to 12 ps between leaves, almost all of it clock skew. Layer
+  figures fitted to extraction were tried at global route and dropped,
+  because they made some setup paths read up to 42 ps too well.
+- The tree stage reorders each scan chain leaf by leaf, and hold is
+  repaired by class at the tree (12 and 15 ps) and at global route (13 and
+  16 ps). Hold buffers fell from 10,529 to 2,716 through global route
+  (`make hold-buffers`, R11), and the routed design held +7.09 ps (func)
+  and +5.89 ps (shift) at the fast corner.
+- The output unit's slew miss came from a 94-load net, and placement
+  repair now bounds fanout at 64 (`runs/slew_fanout.rst`). R11's routed
+  design has no slew or capacitance miss.
+- The ECO's DRT-1231 stops came from 71 routed wire ends short of their
+  pins' access points, and a trial of R10's ECO that drops only those and
+  the changed nets routed to no marker in 25.5 minutes
+  (`runs/eco_kept_wires.rst`). The flow's ECO does not use it yet.
+- Fencing each lane at global placement was tried and lost at global
+  route (`runs/place_fences.rst`).
+
+Run R11 (`runs/route_r11.rst`) routed 82cc769 and read +4.10 ps of setup
+at the slow corner after routing, against the +10 ps that 1.1 must keep,
+on lane 0's branch-metric path. Its ECO stage then routed every net again
+for two cells. So 82cc769 is not the release. The next commit must keep
+setup after routing (a wider setup margin at global route for the paths
+whose estimate errs, or a setup repair in the ECO), take the kept-wire
+ECO, and then pass a `--record` run and a `--release` run.
 
 What the sign-off does not judge, or only estimates, as it says itself:
 
@@ -38,24 +85,15 @@ What the sign-off does not judge, or only estimates, as it says itself:
   pins and no device was extracted.
 - Equivalence and the rtl check compare only with `scan_en` and
   `test_mode` at 0. Scan is checked by the project's shift simulation.
-- The drc deck ran on 114 of the die's 570 windows, and 16 rules that
-  stock blocks break too are not judged.
+- The drc deck ran on 114 of the die's 570 windows in each sign-off, and
+  16 rules that stock blocks break too are not judged.
+  `tests/drc_windows.py` counts the windows that several runs have drawn.
 
 Open points:
 
-- The ECO reroutes every net when it adds or moves cells, which takes
-  about as long as the route stage (R10: 40 minutes, no marker). The cause
-  of the kept-wire router's markers and of its DRT-1231 stops (R5, R6) is
-  not found.
-- The routed design misses the slew limit at 29 loads of one BUFx10 of
-  the output unit in every run since R7. The second slew repair at global
-  route (commit 3b0304b) sees no miss there on estimated wires and does
-  not prevent it; its 241 buffers came with setup 4.5 ps below R7's after
-  detailed routing (+10.6 against +15.1 ps), and the final design reads
-  +13.6 ps. The ECO mends the slews with one buffer, and that is what
-  sends it to the router.
-- The placed count is 96,746 standard cells, 1.9 times the 50,000 of the
-  requirements (the limit is 100,000), although three lanes is the
+- 1.1 has no release yet (above).
+- The placed count of 1.0 is 96,746 standard cells, 1.9 times the 50,000
+  of the requirements (the limit is 100,000), although three lanes is the
   smallest allowed lane count.
 - Two mutants survive the bench (3 and 97 in the release's numbering;
   `runs/mutants.rst`), and the sign-off counts them. Formal checks
@@ -64,15 +102,18 @@ Open points:
   padding-flag proof into three lemmas, whose combination, like one
   assumption about the fabric side's command kind, is argued in
   `runs/mutants.rst` and not checked by a tool.
+- The drc deck has seen 114 of the 570 windows of any one layout.
 
 **RTL freeze.** The RTL was frozen at commit f10db26. Two changes have
 been made since, each with its reason from the sign-off's rtl check:
 commit 5bc00ee declares five registered arrays packed, and commits 03fdab1
 to 8797099 (merged in eefa6b7) give every register of the RTL a partner of
 its own name in the synthesized netlist, so that the check pairs them
-(`runs/README.rst`, `runs/rtl_names.rst`). R6 to R10 made no RTL change. Any
+(`runs/README.rst`, `runs/rtl_names.rst`). R6 to R11 made no RTL change. Any
 further RTL change needs a reason from a report, a review or a failing
 test.
+
+### Targets of 1.0
 
 The project's own checks passed on the final design of R10 (run by `make
 signoff` beside the sign-off): scan shift through all 16 chains (16
@@ -107,6 +148,24 @@ utilization and SLVT share, the hold margin in both modes, and the views
 
 Run R9 (commit 5bfbfed, the same design) gave every figure of this table as well. Run names refer to `runs/README.rst`, which gives the commit of each run.
 
+### Targets of 1.1
+
+1.1 keeps every target of 1.0 and adds those below. The figures are R11's
+(commit 82cc769) where it has them.
+
+| Target | Bound | R11 | 1.0 (R10) |
+|---|---|---|---|
+| RTL, `design.json`, `tb/` | as 1.0 | unchanged from fba9837 | |
+| Abstract (size, pin names, boxes, layers) | equal to 1.0's | @LEF@ | |
+| Setup at the slow corner | at least +10 ps | +4.10 ps after routing (missed) @SETUP@ | +13.62 ps |
+| Hold at the fast corner, both modes | at least 5 ps | +7.09 ps func, +5.89 ps shift after routing @HOLD@ | +7.09 / +9.69 ps |
+| Hold buffers in the final design | at most 5,265 (half of 1.0's) | @HOLDBUF@ | 10,530 |
+| Cell area | under 12,945.3 um2 | @AREA@ | 12,945.3 um2 |
+| Power, workload at TT | under 69.04 mW | @POWER@ | 69.04 mW |
+| Slew and capacitance after routing | no miss | none | 29 slew misses, mended by the ECO |
+| ECO | routes no net again | routed every net for two cells (missed) | routed every net |
+| `make signoff` time | against R10's 161 min | @TIME@ | 161 min |
+
 ## Using the repository
 
 You need the installed tools of the build machine: `signoff` (the project's
@@ -128,8 +187,11 @@ pytest.
 | `make gds` | streams the final layout |
 | `make views` | the hand-off folder `build/flow/VARIANT/handoff`: GDS, LEF, SS and FF Liberty, both netlists, SPEF, the constraints of each mode and corner, both clock reports and a manifest (the integration notes, section Hand-off views) |
 | `make view-check` | checks the hand-off views against the interface description and the port budgets |
-| `make own-checks` | the project's own checks on the final design: scan shift, four-state reset check, clock insertion delay and skew per corner, utilization and SLVT share, and the hand-off views |
+| `make own-checks` | the project's own checks on the final design: scan shift, four-state reset check, clock insertion delay and skew per corner, utilization and SLVT share, hold margin and hold-buffer count, and the hand-off views |
 | `make signoff` | everything above from a clean checkout, then the whole `signoff run` (`ECO_SKIP=1` passes the routed database through the ECO stage unchanged) |
+| `make hold-buffers` | counts the final design's hold buffers by class and by the stage that inserted them |
+| `make correlation` | compares the placement and global-route estimates with extraction on the final design, each corner alone (`runs/correlation.rst`) |
+| `make rc-fit` | fits wire resistance and capacitance per layer to the final DEF and SPEF |
 | `make x-reset` | the four-state reset check in Icarus on the RTL |
 | `make scan-shift` | shifts a pattern through all 16 chains of the placed netlist |
 
@@ -151,7 +213,7 @@ minutes from a clean checkout through the views and the project's own
 checks: 9 minutes from synthesis to the tree, 34 for global route, 40
 for detailed route and 38 for the ECO, which routed every net again.
 R9 took 162 minutes in all, 27 of them in its `signoff run`, and the
-release run R10 took 161. The detailed router needs about 41 GB of memory, so nothing heavy should run beside it.
+release run R10 took 161. In R11 global route took 26 minutes (its steps are timed in `grt.log`) and detailed route 38. The detailed router needs about 41 GB of memory, so nothing heavy should run beside it.
 
 ## Layout of the repository
 
