@@ -51,7 +51,13 @@ of 5bfbfed, uninterrupted: the first run that gave SIGNOFF PASS in one
 piece (``route_r9.rst``). R10 is the release 1.0: ``make signoff`` with
 ``--release`` in a fresh clone of fba9837, which holds R9's record,
 uninterrupted, SIGNOFF PASS (``release_r10.rst``). Its final database is
-R9's, byte for byte.
+R9's, byte for byte. T1 is a trial of 1.1's tree and global route from
+R10's placed database, routed. R11 is ``make signoff`` with ``--record`` in
+a fresh clone of 82cc769, the first candidate of release 1.1; three
+earlier starts of it on other commits were stopped (``route_r11.rst``).
+T1's and R11's routed hold is at the fast corner alone with the sign-off's
+constraints, in func mode, where the earlier runs' routed figures are the
+flow's own with both corners loaded (about 1 ps lower).
 
 =====  ===========  ===============  ======  ======  ======  =====  ========  ==========  =========
 Run    Commit       Stage            WNS     TNS     Hold    Over-  Router    Cells       Cell area
@@ -95,6 +101,12 @@ R9                  ECO, final       +13.6   0       +7.1    0      0         96
 R9                  sign-off         +13.62  0       +7.09   0      0         96,746      12,945
 R10    fba9837      detailed route   +10.6   0       +6.5            0
 R10                 sign-off         +13.62  0       +7.09   0      0         96,746      12,945
+T1     0075481      tree             +15.7   0       +8.3
+T1                  global route     +14.2   0       +12.1   0
+T1                  detailed route   -24.5   -47.5   +5.42           0
+R11    82cc769      tree             +15.7   0       +10.0
+R11                 global route     +13.26  0       +13.05  0
+R11                 detailed route   +4.10   0       +7.09           0
 =====  ===========  ===============  ======  ======  ======  =====  ========  ==========  =========
 
 Figures at the tree and global route are on estimated wires, those after
@@ -102,7 +114,12 @@ detailed route on extracted ones. R1's cell count and area are at the tree
 (project's target script). ``route_r2.rst`` records R2, ``route_r4.rst``
 R4, ``route_r5.rst`` R5, ``route_r6.rst`` R6, ``route_r7.rst`` R7 and
 the ECO trials T1 and T2 on R6's and R7's routed databases,
-``route_r9.rst`` R8 and R9, and
+``route_r9.rst`` R8 and R9, ``release_r10.rst`` R10, ``correlation.rst``
+the wire estimates against extraction and trial T1 (R10's placement with
+1.1's tree and global route, the fitted layers included), ``route_r11.rst``
+R11 and the three starts of it that were stopped, ``place_fences.rst``
+trial L1, ``slew_fanout.rst`` the fanout bound and ``eco_kept_wires.rst``
+the kept-wire ECO trial, and
 ``clock_tree.rst`` the change of the tree between R1 and R2. R7 is ``make
 signoff`` in a fresh clone of ee9a26d (global-route margins of 16 ps for
 hold and 10 ps for setup). It was stopped in its ECO stage, whose router
