@@ -113,3 +113,45 @@ stage reads hold with both corners loaded and the flow's constraints, where
 So the ECO repaired two cells and, as the flow of 82cc769 still does,
 routed every net again. The change that keeps the other wires
 (``eco_kept_wires.rst``) is not in this commit.
+
+ECO, final design and sign-off
+------------------------------
+
+The ECO's reroute of every net ended with no marker after its sixth pass.
+The final stage then read -0.43 ps of setup with both corners loaded, and
+the sign-off failed one item of its slack check::
+
+    fail setup/func/SS: -0.000425 ns (at least 0), gen_lane[0].u_lane/u_branch/g_branch[10].metric_held[3]$_SDFF_PP0_/QN to gen_lane[0].u_lane/u_acs/g_state[5].delta_held[1]$_SDFF_PP1_/D; 1 of 27259 endpoints miss, by 0.000425 ns in all
+
+The ECO repairs setup only below zero, and the new routes of every net took
+the +4.10 ps of the route stage to -0.43 ps. R11 is therefore a failed
+candidate and its record is not committed to ``runs/signoff.csv``, which
+keeps R9's.
+
+The abstract of R11 equals 1.0's (``tests/views/compare_lef.py`` on R11's
+and R10's hand-off LEF: size 297.216 by 185.76 um, 227 pins, obstructions
+on 15 layers, every pin's name, direction, layer and box the same).
+
+Hold buffers of R11's final database (``make hold-buffers``)::
+
+    class                    4_1_cts     5_1_grt     5_3_eco     6_final     total
+    SRAM pin                    1005          24           0           0      1029
+    port                         202          18           2           0       222
+    fabric clock                   2           2           0           0         4
+    functional clk_ch            617         111           0           0       728
+    scan hop                     628         107           0           0       735
+    total                       2454         262           2           0      2718
+
+R10's final database, counted the same way::
+
+    class                    4_1_cts     5_1_grt     5_3_eco     6_final     total
+    SRAM pin                     989          35           0           0      1024
+    port                         202          20           1           0       223
+    fabric clock                 103          47           0           0       150
+    functional clk_ch            868         516           0           0      1384
+    scan hop                    6083        1666           0           0      7749
+    total                       8245        2284           1           0     10530
+
+A buffer counts in the first of its classes in the order of the table, so
+"scan hop" holds only buffers that serve scan hops alone. The SRAM class
+did not shrink, because SRAM pins take the wider margin.
