@@ -72,7 +72,8 @@ configuration are those of fba9837. What it has so far:
 Run R11 (`runs/route_r11.rst`) routed 82cc769 and read +4.10 ps of setup
 at the slow corner after routing, against the +10 ps that 1.1 must keep,
 on lane 0's branch-metric path. Its ECO stage then routed every net again
-for two cells. So 82cc769 is not the release. The next commit must keep
+for two cells, and the sign-off failed that path by 0.425 ps (SIGNOFF FAIL,
+27 passed, own checks passed). So 82cc769 is not the release. The next commit must keep
 setup after routing (a wider setup margin at global route for the paths
 whose estimate errs, or a setup repair in the ECO), take the kept-wire
 ECO, and then pass a `--record` run and a `--release` run.
@@ -102,7 +103,9 @@ Open points:
   padding-flag proof into three lemmas, whose combination, like one
   assumption about the fabric side's command kind, is argued in
   `runs/mutants.rst` and not checked by a tool.
-- The drc deck has seen 114 of the 570 windows of any one layout.
+- The drc deck has drawn 232 of the 570 windows of release 1.0's layout
+  in three draws (the sign-off's and seeds 2 and 3), with no judged marker
+  (`runs/drc_windows.rst`); nine tenths are not reached yet.
 
 **RTL freeze.** The RTL was frozen at commit f10db26. Two changes have
 been made since, each with its reason from the sign-off's rtl check:
@@ -156,15 +159,15 @@ Run R9 (commit 5bfbfed, the same design) gave every figure of this table as well
 | Target | Bound | R11 | 1.0 (R10) |
 |---|---|---|---|
 | RTL, `design.json`, `tb/` | as 1.0 | unchanged from fba9837 | |
-| Abstract (size, pin names, boxes, layers) | equal to 1.0's | @LEF@ | |
-| Setup at the slow corner | at least +10 ps | +4.10 ps after routing (missed) @SETUP@ | +13.62 ps |
-| Hold at the fast corner, both modes | at least 5 ps | +7.09 ps func, +5.89 ps shift after routing @HOLD@ | +7.09 / +9.69 ps |
-| Hold buffers in the final design | at most 5,265 (half of 1.0's) | @HOLDBUF@ | 10,530 |
-| Cell area | under 12,945.3 um2 | @AREA@ | 12,945.3 um2 |
-| Power, workload at TT | under 69.04 mW | @POWER@ | 69.04 mW |
+| Abstract (size, pin names, boxes, layers) | equal to 1.0's | equal (`tests/views/compare_lef.py` on R11's and R10's hand-off LEF) | |
+| Setup at the slow corner | at least +10 ps | +4.10 ps after routing (missed); -0.425 ps in the sign-off after the ECO routed every net again (missed) | +13.62 ps |
+| Hold at the fast corner, both modes | at least 5 ps | +7.09 ps func, +5.89 ps shift after routing; +6.77 ps in the sign-off | +7.09 / +9.69 ps |
+| Hold buffers in the final design | at most 5,265 (half of 1.0's) | 2,718 (tree 2,454, global route 262, ECO 2; targets check passes) | 10,530 |
+| Cell area | under 12,945.3 um2 | 12,403 um2 (sign-off), 4.2% less; 88,943 standard cells | 12,945.3 um2 |
+| Power, workload at TT | under 69.04 mW | 68.64 mW, 0.40 mW (0.6%) less | 69.04 mW |
 | Slew and capacitance after routing | no miss | none | 29 slew misses, mended by the ECO |
 | ECO | routes no net again | routed every net for two cells (missed) | routed every net |
-| `make signoff` time | against R10's 161 min | @TIME@ | 161 min |
+| `make signoff` time | against R10's 161 min | 153 min, of which the ECO's reroute took 37 | 161 min |
 
 ## Using the repository
 
