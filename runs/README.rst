@@ -107,6 +107,8 @@ T1                  detailed route   -24.5   -47.5   +5.42           0
 R11    82cc769      tree             +15.7   0       +10.0
 R11                 global route     +13.26  0       +13.05  0
 R11                 detailed route   +4.10   0       +7.09           0
+R11                 ECO, final       -0.43   -0.43   +6.6    0      0         88,943      12,398
+R11                 sign-off         -0.425  -0.425  +6.77   0      0         88,943      12,403
 =====  ===========  ===============  ======  ======  ======  =====  ========  ==========  =========
 
 Figures at the tree and global route are on estimated wires, those after

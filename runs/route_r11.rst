@@ -71,7 +71,39 @@ global route       +13.26      +13.05      1,552      104 hold buffers to 13 ps,
 detailed route     +4.10       +7.09 func, 2,251      extracted, each corner alone; 0 markers,
                                +5.89 shift            672,516 um, 959,562 vias; no slew or
                                                       capacitance miss
+ECO                -0.43       +6.57       2,235      two cells, every net routed again, 0 markers
+final              -0.43       +6.57       142        flow's timing, both corners loaded
+sign-off           -0.425      +6.77       1,701      SIGNOFF FAIL (slack), 27 passed; own checks 0
+                                                      failed
 =================  ==========  ==========  =========  ==============================================
+
+The whole ``make signoff`` took 153 minutes (R10: 161), of which the ECO's
+reroute took 37.
+
+Sign-off figures against R10, with the changes that 1.1 asks for:
+
+=====================================  ==================  ==================
+Figure                                 R10 (1.0)           R11
+=====================================  ==================  ==================
+setup, SS, sign-off                    +13.623 ps          -0.425 ps
+hold, FF, sign-off                     +7.093 ps           +6.768 ps
+hold buffers                           10,530              2,718
+standard cells (flow count)            96,746              88,943
+cell area, sign-off                    12,945 um2          12,403 um2
+power, workload at TT                  69.04 mW            68.64 mW
+wire length                            694,561 um          672,510 um
+clk_ch insertion / skew, SS            324.7 / 47.9 ps     336.2 / 56.9 ps
+clk_ch insertion / skew, FF            232.4 / 50.9 ps     234.1 / 50.7 ps
+clk_fab insertion / skew, SS           125.3 / 14.8 ps     124.7 / 13.5 ps
+clk_fab insertion / skew, FF           91.4 / 15.8 ps      90.7 / 14.5 ps
+IR drop, VDD / VSS                     1.83 / 1.81%        1.83 / 1.81%
+SLVT share                             20.91%              22.73%
+utilization, final                     48.20%              47.18%
+=====================================  ==================  ==================
+
+The own checks passed: scan shift 16 of 16 chains (on the reordered
+chains of ``scan_chains_tree.txt``), four-state reset 18 of 18, targets 6
+of 6 with the hold-buffer count, views 28 of 28, self-test 6 of 6.
 
 R10's global route took 2,132 s and its detailed route 2,215 s; its routed
 design read +10.6 ps of setup with 29 slew misses (27 of them at the output
