@@ -101,6 +101,25 @@ SLVT share                             20.91%              22.73%
 utilization, final                     48.20%              47.18%
 =====================================  ==================  ==================
 
+Worst paths of each corner in func mode (sign-off, extracted, 5% OCV):
+
+======  ==========  ======================================================================
+Corner  Slack (ps)  Path
+======  ==========  ======================================================================
+SS      -0.425      setup, ``gen_lane[0]`` branch metric ``metric_held[3]`` to
+                    add-compare-select ``g_state[5].delta_held[1]``
+TT      +145.7      setup, ``llr_ready`` to ``u_llr_out/llr_beat[11]``
+FF      +202.3      setup, ``llr_ready`` to ``u_llr_out/llr_beat[11]``
+SS      +21.7       hold, ``scan_in[8]`` to ``gen_lane[0]`` residual ``residual[6]`` SI
+TT      +15.5       hold, ``gen_lane[1]`` ``sample_line[132]`` to ``gen_lane[0]``
+                    ``metric_held[2]`` SI
+FF      +6.77       hold, ``gen_lane[1]`` ``sample_line[74]`` to
+                    ``u_llr_out/g_fifo[1].fifo_entry[127]`` SI
+======  ==========  ======================================================================
+
+The worst hold paths are scan hops between units, which reordering by
+leaf cannot put on one leaf.
+
 The own checks passed: scan shift 16 of 16 chains (on the reordered
 chains of ``scan_chains_tree.txt``), four-state reset 18 of 18, targets 6
 of 6 with the hold-buffer count, views 28 of 28, self-test 6 of 6.
