@@ -32,10 +32,10 @@ A release is named by its commit. The repository holds no tags.
 fresh clone of that commit with `build/` empty (`runs/release_r10.rst`).
 The sign-off gave SIGNOFF PASS with nothing pending, and its record check
 found every figure within the limits of run R9's record. R10 rebuilt R9's
-final database byte for byte. A later clean-clone `make signoff
-SIGNOFF_FLAGS=--release` of fba9837 under the default variant also gave
-SIGNOFF PASS with R10's figures, but its final database has another
-checksum. R9 (variant `r9`) and R10 (variant `r10`) matched each other, so
+final database byte for byte. A clean-clone `make signoff
+SIGNOFF_FLAGS=--release` of fba9837 under the default variant is reported
+to have given SIGNOFF PASS with R10's figures and a final database with
+another checksum. R9 (variant `r9`) and R10 (variant `r10`) matched each other, so
 the variant's name alone does not explain it, and the cause is not known.
 The project's own checks passed beside the sign-off: scan shift through all
 16 chains, the four-state reset check on the final netlist, insertion delay
