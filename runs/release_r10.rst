@@ -55,8 +55,7 @@ wire length                            694,561 um                      694,560 u
 =====================================  ==============================  ==============================
 
 A clean-clone ``make signoff SIGNOFF_FLAGS=--release`` of fba9837 under
-the default variant (``base``), not run on this machine's records, is
-reported to have given SIGNOFF PASS, 29 passed, with the record's 18
+the default variant (``base``) is reported to have given SIGNOFF PASS, 29 passed, with the record's 18
 figures within limits and R10's figures, in 148 minutes, and a final
 database with another SHA-256 than R9's and R10's.
 R9 ran under the variant ``r9`` and R10 under ``r10`` and matched each
