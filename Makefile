@@ -98,7 +98,7 @@ $(eval $(call stage,5_2_route,route,$(DB)/5_1_grt.odb))
 # the stage's hash holds the setting, so the stage is redone when it changes.
 ECO_SKIP ?= 0
 export ECO_SKIP
-$(eval $(call stage,5_3_eco,eco,$(DB)/5_2_route.odb,constraints/srd.sdc,ECO_SKIP=$(ECO_SKIP)))
+$(eval $(call stage,5_3_eco,eco,$(DB)/5_2_route.odb,constraints/srd.sdc constraints/srd_shift.sdc flow/scripts/wire_access.tcl flow/scripts/hold_margin.tcl,ECO_SKIP=$(ECO_SKIP)))
 $(eval $(call stage,5_4_fill,fill,$(DB)/5_3_eco.odb))
 $(eval $(call stage,6_final,final,$(DB)/5_4_fill.odb,constraints/srd.sdc))
 

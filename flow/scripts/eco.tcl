@@ -2,6 +2,7 @@
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] wire_access.tcl]
 open_stage_corners 5_2_route
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -20,11 +21,61 @@ read_spef -corner fast [file join $stage_dir 5_2_route.spef]
 # Hold target
 # The SoC times two copies flat from its own tree, where a block's inner hold
 # reads a few ps worse than alone, so the block keeps 5 ps of hold at the fast
-# corner. With both corners loaded this session reads hold about 1 ps below
-# the sign-off's single-corner figure (run R6: +2.0 against +3.1 ps), so the
-# target here is the same 5 ps, and the repair aims 2 ps above it.
+# corner. The target is judged at the fast corner alone, as the sign-off
+# judges it (signoff_hold below). With both corners loaded this session
+# reads hold 1 to 1.2 ps lower (run R6: +2.0 against +3.1 ps), so its repair
+# aims 2 ps above the target.
 set hold_target 5.0
 set hold_repair_margin 7.0
+
+# Setup target
+# The block keeps 10 ps of setup at the slow corner. Routing takes up to
+# 9 ps off the global route's estimate on lane 0's branch-metric paths (run
+# R11: +13.26 estimated, +4.10 routed and extracted), so the ECO repairs
+# setup on the extracted wires when the routed design reads below the
+# target, and aims 2 ps above it for the changed nets' new wires.
+set setup_target 10.0
+set setup_repair_margin 12.0
+
+# Read hold as the sign-off does
+# The sign-off reads each mode at the fast corner alone. This session loads
+# both corners and leaves scan_en free, and on run R11's routed database it
+# read hold 1.2 ps below the single-corner figure (+4.71 against +5.89 ps,
+# shift mode), so R11's ECO added two hold buffers to a design that met the
+# target and routed every net again. The hold trigger is therefore the worst
+# of the two modes read by hold_margin.tcl, each in a session of its own, on
+# the routed database and its extracted wires; the repair, when it runs,
+# still aims 2 ps above the target in this session.
+proc signoff_hold {} {
+  set script [file join $::project_dir flow scripts hold_margin.tcl]
+  set spef [file join $::stage_dir 5_2_route.spef]
+  set commands {}
+  foreach mode {func shift} {
+    set report [file join $::report_dir eco_hold_$mode.txt]
+    file delete -force $report
+    lappend commands "env STAGE=5_2_route MODE=$mode HOLD_SPEF=$spef HOLD_REPORT=$report\
+      [info nameofexecutable] -no_init -exit $script > [file join $::report_dir eco_hold_$mode.log] 2>&1 &"
+  }
+  exec sh -c "[join $commands "\n"]\nwait"
+  set worst {}
+  foreach mode {func shift} {
+    set report [file join $::report_dir eco_hold_$mode.txt]
+    if {![file exists $report]} {
+      error "the hold reading $report was not written"
+    }
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    if {![regexp {(?n)^  (?:pass|FAIL)  worst hold slack (\S+) ps in \S+ mode} $text whole slack]
+        || ![string is double -strict $slack]} {
+      error "no worst hold slack in $report"
+    }
+    puts [format "Hold at the fast corner alone, %s mode: %.2f ps" $mode $slack]
+    lappend worst $slack
+  }
+  return [tcl::mathfunc::min {*}$worst]
+}
+set signoff_hold [signoff_hold]
 
 # Count the misses
 proc timing_misses {} {
@@ -32,14 +83,52 @@ proc timing_misses {} {
   set hold [sta::worst_slack_cmd min]
   set slews [sta::max_slew_violation_count]
   set caps [sta::max_capacitance_violation_count]
-  puts [format "Worst setup %.1f ps, worst hold %.1f ps (target %.1f ps), %d slew and %d capacitance misses" \
-    [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] $::hold_target $slews $caps]
-  return [expr {$setup < 0 || [sta::time_sta_ui $hold] < $::hold_target || $slews > 0 || $caps > 0}]
+  puts [format "Worst setup %.1f ps (target %.1f ps), worst hold %.1f ps in this session and %.2f ps at the fast corner alone (target %.1f ps), %d slew and %d capacitance misses" \
+    [sta::time_sta_ui $setup] $::setup_target [sta::time_sta_ui $hold] $::signoff_hold $::hold_target $slews $caps]
+  return [expr {[sta::time_sta_ui $setup] < $::setup_target || $::signoff_hold < $::hold_target || $slews > 0 || $caps > 0}]
 }
 puts "Before the ECO"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# Pins of a net, for finding the nets that the repair changed
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# Whether two masters share outline, pin shapes and obstructions
+# The Vt flavors of a cell do on the routing and cut layers, where they
+# differ only in their Vt layers' obstructions, so a swap between them keeps
+# its wires valid.
+proc master_shapes {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {[$layer getType] in {ROUTING CUT}} {
+      lappend shapes [list OBS [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lsort $shapes]
+}
+proc same_footprint {a b} {
+  return [expr {[master_shapes $a] eq [master_shapes $b]}]
+}
 
 # Nets that the router's last markers name
 # The route stage writes its markers to route_drc.rpt, one 'violation type'
@@ -142,66 +231,134 @@ if {$skip} {
   # router, so the rest of the ECO runs only if misses remain.
   set swaps [swap_slew_drivers]
   puts "Vt swaps for slew misses: $swaps"
-  set reroute [expr {$markers > 0 || $swaps <= 0 || [timing_misses]}]
-  if {!$reroute} {
+  set repair [expr {$markers > 0 || $swaps <= 0 || [timing_misses]}]
+  if {!$repair} {
     puts "ECO mended every miss by Vt swaps alone: no cell moved and no wire changed"
   }
 }
-if {!$skip && [info exists reroute] && $reroute} {
-  # Remember each cell's master
+set route 0
+if {!$skip && [info exists repair] && $repair} {
+  # Remember each cell's master and place, and each net's pins
   set masters {}
+  set places {}
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
   }
+  set pins_before {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set pins_before [$net getName] [net_pins $net]
+    }
+  }
+
+  # Find the routed wires that meet a pin away from its access points
+  set off_access [off_access_nets $block]
 
   # Repair on the extracted wires
   global_route -start_incremental
-  # Repair only the slew and capacitance limits, without margins or a wire
+  # Repair the slew and capacitance limits without margins or a wire
   # length bound, because every buffer that the ECO adds moves cells and
-  # wires that were clean. On run R5 the margins and the bound added 35
-  # buffers to a design with no such miss, and its router then stopped
-  # with DRT-1231 on a pin of a net that the ECO had not touched.
+  # wires that were clean: on run R5 the margins and the bound added 35
+  # buffers to a design with no such miss. Setup and hold are repaired,
+  # each only when it reads below its target, to its margin on the
+  # extracted wires, and only the nets that the repair changes are routed
+  # again.
   repair_design
-  repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin $hold_repair_margin
-  # A round of hold repair can leave a few endpoints (RSZ-0064), so a
-  # second round takes what the first left; it changes nothing on a clean
-  # design.
-  repair_timing -hold -hold_margin $hold_repair_margin
+  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_target} {
+    repair_timing -setup -setup_margin $setup_repair_margin
+  }
+  if {$signoff_hold < $hold_target} {
+    repair_timing -hold -hold_margin $hold_repair_margin
+    # A round of hold repair can leave a few endpoints (RSZ-0064), so a
+    # second round takes what the first left.
+    repair_timing -hold -hold_margin $hold_repair_margin
+  }
 
-  # Legalize only the new and resized cells
-  # Every other cell is locked, so the global routes of its nets stay valid.
+  # Sort the changes
+  # A cell that changed only its Vt flavor keeps its outline, pin shapes
+  # and place, so its wires stay valid; any other change is legalized and
+  # routed.
   set changed {}
+  set swapped 0
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    if {![dict exists $masters $name]} {
+      puts "ECO new cell: $name [[$inst getMaster] getName]"
       lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      continue
+    }
+    set before [[ord::get_db] findMaster [dict get $masters $name]]
+    set place [list {*}[$inst getLocation] [$inst getOrient]]
+    if {[$before getName] ne [[$inst getMaster] getName]} {
+      if {[same_footprint $before [$inst getMaster]] && $place eq [dict get $places $name]} {
+        puts "ECO Vt swap in place: $name [$before getName] to [[$inst getMaster] getName]"
+        incr swapped
+      } else {
+        puts "ECO resized or moved: $name [$before getName] to [[$inst getMaster] getName]"
+        lappend changed $inst
+        continue
+      }
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
+  set rewired {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+      dict set rewired $name $net
+    }
+  }
+  puts "ECO changes: [llength $changed] cells new, resized or moved, $swapped Vt swaps in place,\
+    [dict size $rewired] nets with other pins"
+  set route [expr {$markers > 0 || [llength $changed] > 0 || [dict size $rewired] > 0}]
+  if {!$route} {
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental
+    puts "ECO changed only Vt flavors in place: no cell moved and no wire changed"
+  }
+}
+if {$route} {
+  # Legalize only the new and resized cells
+  # Every other cell is locked, so the global routes of its nets stay valid.
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  puts "ECO cells new or resized: [llength $changed]"
 
-  # Route every net again from its guides
-  # The router cannot take over the route stage's wires here. On runs R5 and
-  # R6 and in trial T1 on R6's database, it recomputed pin access for every
-  # cell, kept the other wires, and its first pass over the die reported 80
-  # to 128 markers at the same point of the pass, with or without the nets
-  # beside the new cells rerouted. Both ECOs that got that far then stopped
-  # in the third pass with DRT-1231 on the pin of a kept wire. A pass over
-  # the routed die takes 20 minutes, as long as one of the route stage's
-  # passes, so the ECO drops every wire and routes as the route stage does.
-  global_route -end_incremental
-  global_connect
+  # Drop the wires of the changed nets
+  # The router keeps every other wire. The nets whose wires meet a pin away
+  # from its access points are dropped as well, because the kept-wire router
+  # stops with DRT-1231 on them. Run R6's ECO stopped at such a pin, which is
+  # one of 71 in run R10's routed database.
+  set nets [dict merge $off_access $rewired]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach name $marker_names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "the router's marker names net $name, which the database does not hold"
+    }
+    dict set nets $name $net
+  }
   set dropped 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
+  dict for {name net} $nets {
+    if {[$block findNet $name] eq "NULL"} {
       continue
     }
     set wire [$net getWire]
@@ -210,7 +367,11 @@ if {!$skip && [info exists reroute] && $reroute} {
       incr dropped
     }
   }
-  puts "ECO nets whose wires were dropped: $dropped"
+  puts "ECO nets whose wires were dropped: $dropped ([dict size $off_access] away from access points)"
+  global_route -end_incremental
+  global_connect
+
+  # Route the dropped nets and keep the other wires
   set route_arguments [list \
     -output_drc [file join $report_dir eco_drc.rpt] \
     -droute_end_iter 64 \
@@ -236,7 +397,7 @@ if {!$skip && [info exists reroute] && $reroute} {
   report_worst_slack -max
   report_worst_slack -min
   report_tns
-} elseif {!$skip && ![info exists reroute]} {
+} elseif {!$skip && ![info exists repair]} {
   puts "No timing miss to repair: the routed database passes unchanged"
 }
 

@@ -25,7 +25,12 @@ if {[info exists ::env(HOLD_TARGET_PS)]} {
 }
 
 # Write each line to the log and to the report
+# HOLD_REPORT names another report file, as the ECO stage does for the
+# routed database.
 set report_file [file join $report_dir hold_$mode.txt]
+if {[info exists ::env(HOLD_REPORT)]} {
+  set report_file $::env(HOLD_REPORT)
+}
 set out [open $report_file w]
 set failures 0
 
@@ -62,6 +67,9 @@ record ""
 # Only extracted wires count here, so a missing SPEF fails.
 set database [stage_file $stage]
 set spef [file join $build_dir $variant $stage.spef]
+if {[info exists ::env(HOLD_SPEF)]} {
+  set spef $::env(HOLD_SPEF)
+}
 record "stage        $stage ($database)"
 record "parasitics   $spef"
 record "constraints  $sdc"
