@@ -71,5 +71,48 @@ passes. Their cause is not known, because a check of the unchanged routed
 database alone (``drt::check_drc``) needed more memory than could be spared
 beside the other runs.
 
-The change to ``flow/scripts/eco.tcl`` that keeps the wires in the flow is
-kept as ``eco_kept_wires.patch``.
+The change to ``flow/scripts/eco.tcl`` that keeps the wires was kept at
+first as a patch beside this record; commit d9f592c applied it to the flow.
+
+In the flow
+-----------
+
+From d9f592c the ECO stage (``flow/scripts/eco.tcl``):
+
+- takes its hold trigger from ``flow/scripts/hold_margin.tcl``, run on the
+  routed database and its extraction in two sessions of their own, one for
+  each mode at the fast corner alone, as the sign-off reads hold. R11's ECO
+  read hold with both corners loaded and scan_en free, 4.71 ps against the
+  5 ps target, where the two modes alone read 7.09 and 5.89 ps, and so it
+  added two hold buffers and routed all 90,178 nets again;
+- repairs setup when the routed design reads below 10 ps at the slow
+  corner, to a margin of 12 ps, and hold only when the trigger reads below
+  5 ps, to 7 ps in the two-corner session;
+- sorts the repair's changes. A cell that changed only its Vt flavor, in
+  place, with the same outline and the same shapes on every routing and cut
+  layer (``same_footprint``), keeps its wires; if nothing else changed, no
+  wire is touched. Any other change is legalized with every other cell
+  locked, and only the changed nets, the nets that the router's markers
+  name and the wires that end off their pins' access points are routed
+  again, with the other wires kept.
+
+``same_footprint`` compares each master's width, height, pin shapes and
+obstructions on the routing and cut layers. On R11's routed database it
+finds all 424 pairs of Vt flavors (R against L and SL) equal. Its first
+version compared the obstructions on every layer, and found all 424
+different, since the flavors differ in their Vt layers' obstructions. Of
+the 349 pairs of the same function at other drive strengths (R flavor), it
+finds 344 different; the five equal ones are clock inverters (CKINVDC)
+whose metal and cut shapes are the same.
+
+Run on R11's routed database (in a copy of R11's build tree, from d9f592c,
+variant ``r11``), the ECO read hold 7.09 and 5.89 ps, setup 4.10 ps; the
+repair swapped one buffer (``place8066``, BUFx2 L to SL), which took the
+worst setup to 14.82 ps in the ECO session, and the stage wrote its
+database without routing, in 339 s against R11's 2,235 s.
+
+A first try of that run, before ``same_footprint`` left the Vt layers out,
+took the swap for a resized cell and began a kept-wire route of 62 nets
+whose wires end off their access points (R10's database had 71). It was
+stopped in the router's first pass to free memory for another run, so that
+route has no result.
