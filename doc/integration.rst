@@ -5,18 +5,29 @@ The SoC places two copies of ``srd``, one for each actuator. Each copy is a
 flat hard block with its own clocks, resets, AHB-Lite slave and scan chains,
 and you integrate it from the hand-off views alone. Ports and registers are
 described in the interface description. The measured figures on this page
-are those of run R10, the release 1.0 (Runs, Routed runs), and every table
-of them names its run. R10 rebuilt the design of run R9 exactly, so R9's
+are those of run R10, the release 1.0, and of run R12, whose design
+release 1.1 is (Runs, Routed runs); every table of them names its run. R10 rebuilt the design of run R9 exactly, so R9's
 figures are the same.
 
-Release 1.1 is not released yet. It changes the flow alone, so its pins,
-outline, layers and port budgets are to stay those of 1.0, and its
-abstract is compared with 1.0's before release (``tests/views/compare_lef.py``).
-You will get new timing views, SPEF, SDC and clock figures with it. The
-registers of each scan chain also come in another order, taken leaf by
-leaf of the clock tree, while each chain keeps its registers, length and
-polarity, so test patterns must be generated again from 1.1's netlist and
-its ``scan_chains_tree.txt``.
+Release 1.1 (commit 27fc425, runs R12 and R13) replaces 1.0 in place. It
+changes the flow alone. For the SoC:
+
+- Nothing changes at the pins. The abstract's size, pin names,
+  directions, boxes and layers equal 1.0's (``tests/views/compare_lef.py``
+  on the hand-off LEF of R12 and R10), and the port budgets of the
+  constraints are 1.0's.
+- The timing views, both netlists, SPEF, the resolved SDC files and the
+  clock reports are new; read them in place of 1.0's. The clock figures of
+  1.1 are in the second table under Clocks. ``clk_ch``'s latest arrival
+  at the slow corner is 6.7 ps later and its skew 4.1 ps wider than 1.0's,
+  within the 350 ps and 80 ps of the specification.
+- The block's own hold margin at the fast corner is +5.59 ps in the
+  sign-off (1.0: +7.09), still above the 5 ps that the block keeps for
+  the SoC's flat timing, where inner hold reads a few ps worse.
+- The registers of each scan chain come in another order, taken leaf by
+  leaf of the clock tree, while each chain keeps its registers, length,
+  scan ports and polarity. Test patterns must be generated again from
+  1.1's netlist and its ``scan_chains_tree.txt``.
 
 Hand-off views
 --------------
@@ -97,6 +108,18 @@ balance.
    clk_ch   fast    12,656  181.5       205.3       232.4       50.9
    clk_fab  slow    370     110.5       119.2       125.3       14.8
    clk_fab  fast    370     75.5        84.3        91.4        15.8
+   =======  ======  ======  ==========  ==========  ==========  =======
+
+.. table:: Clock figures of release 1.1, run R12 (final design, extracted, clock reports)
+
+   =======  ======  ======  ==========  ==========  ==========  =======
+   Clock    Corner  Sinks   Earliest    Mean        Latest      Skew
+                            (ps)        (ps)        (ps)        (ps)
+   =======  ======  ======  ==========  ==========  ==========  =======
+   clk_ch   slow    12,656  279.4       302.2       331.4       52.0
+   clk_ch   fast    12,656  182.5       207.1       232.6       50.1
+   clk_fab  slow    370     111.1       119.2       126.3       15.2
+   clk_fab  fast    370     76.1        84.5        92.6        16.4
    =======  ======  ======  ==========  ==========  ==========  =======
 
 The ``clk_ch`` sinks include the eight SRAM clock pins. In R10 the registers
@@ -181,10 +204,24 @@ closed with.
    Hold, typical corner   +10.73 ps           func and shift modes
    =====================  ==================  =============================
 
-So the block keeps 2.09 ps of hold beyond the required 5 ps at the fast
-corner. The project's own target checks fail a run whose hold slack at the
+.. table:: Timing figures of release 1.1, run R12 (sign-off, extracted, 5% OCV)
+
+   =====================  ==================  =============================
+   Check                  Slack               Note
+   =====================  ==================  =============================
+   Setup, slow corner     +14.03 ps           worst of both modes, in func
+   Hold, fast corner      +5.59 ps            func and shift modes, from
+                                              ``scan_in[1]``; the required
+                                              margin is 5 ps
+   Hold, typical corner   +12.25 ps           func and shift modes
+   =====================  ==================  =============================
+
+So 1.0 keeps 2.09 ps of hold beyond the required 5 ps at the fast corner,
+and 1.1 keeps 0.59 ps. The project's own target checks fail a run whose hold slack at the
 fast corner is below 5 ps in either mode; in R10 they read +7.09 ps in func
-mode and +9.69 ps in shift mode, with the fast corner alone loaded.
+mode and +9.69 ps in shift mode, and in R12 +7.14 and +5.91 ps, with the
+fast corner alone loaded. They read the flow's port constraints, so they do
+not see the sign-off's worst path of R12, which starts at a port.
 
 Resets
 ------
@@ -225,7 +262,7 @@ length returns the pattern inverted, and your test program must expect
 that. The lengths are set at each run, so take them from the run's scan
 report.
 
-.. table:: Scan chains of run R10
+.. table:: Scan chains of runs R10 and R12
 
    ========  ========  =======  ============
    Chains    Clock     Length   scan_out
@@ -235,7 +272,7 @@ report.
    15        clk_fab   370      not inverted
    ========  ========  =======  ============
 
-R10's scan shift simulation on the final database shifted a pattern through
+R10's and R12's scan shift simulations on the final database shifted a pattern through
 every chain and found it at each ``scan_out`` after exactly the chain
 length, with this polarity.
 
@@ -257,6 +294,17 @@ flip-chip bumps above the block.
    Figure                             Value
    =================================  ==============================
    Power, bench workload, TT corner   69.04 mW, of which the SRAMs
+                                      44.72 mW
+   Static drop, VDD                   1.83% (12.8 mV)
+   Static drop, VSS                   1.81% (12.7 mV)
+   =================================  ==============================
+
+.. table:: Power figures of release 1.1, run R12 (sign-off)
+
+   =================================  ==============================
+   Figure                             Value
+   =================================  ==============================
+   Power, bench workload, TT corner   68.64 mW, of which the SRAMs
                                       44.72 mW
    Static drop, VDD                   1.83% (12.8 mV)
    Static drop, VSS                   1.81% (12.7 mV)

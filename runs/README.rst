@@ -55,7 +55,11 @@ R9's, byte for byte. T1 is a trial of 1.1's tree and global route from
 R10's placed database, routed. R11 is ``make signoff`` with ``--record`` in
 a fresh clone of 82cc769, the first candidate of release 1.1; three
 earlier starts of it on other commits were stopped (``route_r11.rst``).
-T1's and R11's routed hold is at the fast corner alone with the sign-off's
+R12 is ``make signoff`` with ``--record`` in a fresh clone of d9f592c,
+uninterrupted, SIGNOFF PASS (``route_r12.rst``), and 27fc425 holds its
+record. R13 is ``make signoff`` with ``--release`` in a fresh clone of
+27fc425 (``release_r13.rst``).
+T1's, R11's and R12's routed hold is at the fast corner alone with the sign-off's
 constraints, in func mode, where the earlier runs' routed figures are the
 flow's own with both corners loaded (about 1 ps lower).
 
@@ -109,6 +113,11 @@ R11                 global route     +13.26  0       +13.05  0
 R11                 detailed route   +4.10   0       +7.09           0
 R11                 ECO, final       -0.43   -0.43   +6.6    0      0         88,943      12,398
 R11                 sign-off         -0.425  -0.425  +6.77   0      0         88,943      12,403
+R12    d9f592c      tree             +15.7   0       +9.95
+R12                 global route     +12.99  0       +13.16  0
+R12                 detailed route   +14.03  0       +7.14           0
+R12                 ECO, final       +14.03  0       +5.9    0      0         89,056      12,398
+R12                 sign-off         +14.03  0       +5.59   0      0         89,056      12,398
 =====  ===========  ===============  ======  ======  ======  =====  ========  ==========  =========
 
 Figures at the tree and global route are on estimated wires, those after
@@ -119,7 +128,8 @@ the ECO trials T1 and T2 on R6's and R7's routed databases,
 ``route_r9.rst`` R8 and R9, ``release_r10.rst`` R10, ``correlation.rst``
 the wire estimates against extraction and trial T1 (R10's placement with
 1.1's tree and global route, the fitted layers included), ``route_r11.rst``
-R11 and the three starts of it that were stopped, ``place_fences.rst``
+R11 and the three starts of it that were stopped, ``route_r12.rst`` R12,
+``release_r13.rst`` R13, ``place_fences.rst``
 trial L1, ``slew_fanout.rst`` the fanout bound and ``eco_kept_wires.rst``
 the kept-wire ECO trial, and
 ``clock_tree.rst`` the change of the tree between R1 and R2. R7 is ``make

@@ -8,13 +8,14 @@ hardened as one flat ASAP7 block at 1.1 GHz (SS, 0.63 V, 100 C) with eight
 fakeram macros, three lanes, an AHB-Lite slave on a 400 MHz fabric clock and
 16 scan chains.
 
-![routed layout](runs/layout.png)
+![routed layout](runs/layout_r12.png)
 
-The picture shows run R10's final database, drawn by `make picture`
-(`flow/scripts/layout_shapes.py` and `routed_image.py`): the eight SRAM
-macros in outline in one row along the south edge, the standard cells
-coloured by unit, and the signal wires of M2 to M4 (grey) and M5 to M7
-(dark), without the supply grid.
+The picture shows run R12's final database, the design of release 1.1,
+drawn by `make picture` (`flow/scripts/layout_shapes.py` and
+`routed_image.py`): the eight SRAM macros in outline along the south edge,
+the standard cells coloured by unit, and the signal wires of M2 to M4
+(grey) and M5 to M7 (dark), without the supply grid. Release 1.0's
+picture (R10) is `runs/layout.png`.
 
 ## Releases
 
@@ -23,7 +24,7 @@ A release is named by its commit. The repository holds no tags.
 | Release | Commit | Runs | What changed |
 |---|---|---|---|
 | 1.0 | fba9837 | R9 (`--record`, of 5bfbfed), R10 (`--release`) | the first signed-off design |
-| 1.1, not released | 82cc769 is the latest candidate | R11 (`--record`) | the flow alone, with the RTL, pins, abstract and testbench of 1.0: a fanout bound at placement repair, scan chains reordered by clock leaf after the tree, hold repaired by class of path, a last setup repair at global route, and the hold buffers counted by class |
+| 1.1, release run pending | 27fc425 | R12 (`--record`, of d9f592c; SIGNOFF PASS), R13 (`--release`, running) | the flow alone, with the RTL, pins, abstract and testbench of 1.0: a fanout bound at placement repair, scan chains reordered by clock leaf after the tree, hold repaired by class of path, a last setup repair at global route, an ECO that judges hold as the sign-off does, repairs setup to 10 ps and keeps the wires, and the hold buffers counted by class |
 
 ## Status
 
@@ -43,10 +44,15 @@ and skew of both clocks at each corner, utilization, the SLVT share, the
 5 ps hold margin in both modes, and the hand-off views with their
 self-test.
 
-**Release 1.1** is not released. It is to be a drop-in replacement for 1.0
+**Release 1.1** is to be commit 27fc425, a drop-in replacement for 1.0
 with fewer cells, less power and a shorter run, from a change of the flow
 alone. RTL, `design.json`, `tb/`, the constraints and the sign-off
-configuration are those of fba9837. What it has so far:
+configuration are those of fba9837. Run R12, `make signoff VARIANT=r12
+SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record` in a fresh clone of d9f592c, gave
+SIGNOFF PASS with nothing pending, 28 passed, and the own checks passed,
+in 107 minutes (`runs/route_r12.rst`); 27fc425 holds its record. The
+release run R13 (`--release` of 27fc425 in a fresh clone) has not ended
+yet, so 1.1 is not released. What 1.1 changes:
 
 - The estimates of the tree stage and of global route were compared with
   extraction on R10 (`runs/correlation.rst`, `make correlation` and `make
@@ -56,27 +62,25 @@ configuration are those of fba9837. What it has so far:
   because they made some setup paths read up to 42 ps too well.
 - The tree stage reorders each scan chain leaf by leaf, and hold is
   repaired by class at the tree (12 and 15 ps) and at global route (13 and
-  16 ps). Hold buffers fell from 10,529 to 2,716 through global route
-  (`make hold-buffers`, R11), and the routed design held +7.09 ps (func)
-  and +5.89 ps (shift) at the fast corner.
+  16 ps). R12's final design has 2,721 hold buffers against 1.0's 10,530
+  (`make hold-buffers`).
 - The output unit's slew miss came from a 94-load net, and placement
-  repair now bounds fanout at 64 (`runs/slew_fanout.rst`). R11's routed
-  design has no slew or capacitance miss.
-- The ECO's DRT-1231 stops came from 71 routed wire ends short of their
-  pins' access points, and a trial of R10's ECO that drops only those and
-  the changed nets routed to no marker in 25.5 minutes
-  (`runs/eco_kept_wires.rst`). The flow's ECO does not use it yet.
+  repair now bounds fanout at 64 (`runs/slew_fanout.rst`). R11's and R12's
+  routed designs have no slew or capacitance miss.
+- The ECO (d9f592c, `runs/eco_kept_wires.rst`) takes its hold trigger from
+  each mode at the fast corner alone, as the sign-off reads hold, repairs
+  setup below 10 ps to 12 ps, keeps a cell's wires when only its Vt flavor
+  changes, and otherwise routes only the changed nets and the 60 to 70
+  wires that end off their pins' access points (the cause of the router's
+  DRT-1231 stops). R12's routed design met both targets, so its ECO
+  changed nothing; on R11's routed database the same ECO swapped one
+  buffer's Vt and routed nothing (R11's own ECO had routed every net and
+  ended at -0.43 ps).
 - Fencing each lane at global placement was tried and lost at global
   route (`runs/place_fences.rst`).
 
-Run R11 (`runs/route_r11.rst`) routed 82cc769 and read +4.10 ps of setup
-at the slow corner after routing, against the +10 ps that 1.1 must keep,
-on lane 0's branch-metric path. Its ECO stage then routed every net again
-for two cells, and the sign-off failed that path by 0.425 ps (SIGNOFF FAIL,
-27 passed, own checks passed). So 82cc769 is not the release. The next commit must keep
-setup after routing (a wider setup margin at global route for the paths
-whose estimate errs, or a setup repair in the ECO), take the kept-wire
-ECO, and then pass a `--record` run and a `--release` run.
+R11 (`runs/route_r11.rst`), the first candidate, failed its sign-off by
+0.425 ps of setup after an ECO that routed every net again.
 
 What the sign-off does not judge, or only estimates, as it says itself:
 
@@ -92,7 +96,17 @@ What the sign-off does not judge, or only estimates, as it says itself:
 
 Open points:
 
-- 1.1 has no release yet (above).
+- 1.1 has no release run yet (above).
+- 1.1's hold at the fast corner is +5.59 ps in the sign-off, 0.59 ps
+  over the 5 ps margin (1.0: +7.09). The worst path starts at `scan_in[1]`,
+  and the project's hold check, which is also the ECO's hold trigger,
+  reads the flow's port constraints and not the budgets that the sign-off
+  resolves, so it reads +7.14 / +5.91 ps on internal paths and does not
+  see that path.
+- The routed setup of this design moved by 10 ps between R11 and R12 for
+  a difference of three mirrored cells at the tree stage, whose cause is
+  not known (`runs/route_r12.rst`). The global-route estimate therefore
+  does not predict routed setup to better than about 10 ps.
 - The placed count of 1.0 is 96,746 standard cells, 1.9 times the 50,000
   of the requirements (the limit is 100,000), although three lanes is the
   smallest allowed lane count.
@@ -105,14 +119,15 @@ Open points:
   `runs/mutants.rst` and not checked by a tool.
 - The drc deck has drawn 232 of the 570 windows of release 1.0's layout
   in three draws (the sign-off's and seeds 2 and 3), with no judged marker
-  (`runs/drc_windows.rst`); nine tenths are not reached yet.
+  (`runs/drc_windows.rst`). 1.1's layout is being drawn with further
+  seeds.
 
 **RTL freeze.** The RTL was frozen at commit f10db26. Two changes have
 been made since, each with its reason from the sign-off's rtl check:
 commit 5bc00ee declares five registered arrays packed, and commits 03fdab1
 to 8797099 (merged in eefa6b7) give every register of the RTL a partner of
 its own name in the synthesized netlist, so that the check pairs them
-(`runs/README.rst`, `runs/rtl_names.rst`). R6 to R11 made no RTL change. Any
+(`runs/README.rst`, `runs/rtl_names.rst`). R6 to R12 made no RTL change. Any
 further RTL change needs a reason from a report, a review or a failing
 test.
 
@@ -153,21 +168,24 @@ Run R9 (commit 5bfbfed, the same design) gave every figure of this table as well
 
 ### Targets of 1.1
 
-1.1 keeps every target of 1.0 and adds those below. The figures are R11's
-(commit 82cc769) where it has them.
+1.1 keeps every target of 1.0 and adds those below. The figures are R12's
+(commit d9f592c, the design of 27fc425).
 
-| Target | Bound | R11 | 1.0 (R10) |
+| Target | Bound | R12 | 1.0 (R10) |
 |---|---|---|---|
 | RTL, `design.json`, `tb/` | as 1.0 | unchanged from fba9837 | |
-| Abstract (size, pin names, boxes, layers) | equal to 1.0's | equal (`tests/views/compare_lef.py` on R11's and R10's hand-off LEF) | |
-| Setup at the slow corner | at least +10 ps | +4.10 ps after routing (missed); -0.425 ps in the sign-off after the ECO routed every net again (missed) | +13.62 ps |
-| Hold at the fast corner, both modes | at least 5 ps | +7.09 ps func, +5.89 ps shift after routing; +6.77 ps in the sign-off | +7.09 / +9.69 ps |
-| Hold buffers in the final design | at most 5,265 (half of 1.0's) | 2,718 (tree 2,454, global route 262, ECO 2; targets check passes) | 10,530 |
-| Cell area | under 12,945.3 um2 | 12,403 um2 (sign-off), 4.2% less; 88,943 standard cells | 12,945.3 um2 |
+| Abstract (size, pin names, boxes, layers) | equal to 1.0's | equal (`tests/views/compare_lef.py` on R12's and R10's hand-off LEF) | |
+| Sign-off | SIGNOFF PASS, nothing pending, own checks passed | SIGNOFF PASS, 28 passed; own checks 0 failed | SIGNOFF PASS |
+| Setup at the slow corner | at least +10 ps | +14.03 ps (sign-off); +14.03 ps after routing | +13.62 ps |
+| Hold at the fast corner, both modes | at least 5 ps | +5.59 ps (sign-off, both modes); own check +7.14 ps func, +5.91 ps shift | +7.09 ps; +7.09 / +9.69 ps |
+| Insertion delay / skew, each corner | 350 ps / 80 ps | clk_ch 331.4 / 52.0 ps slow, 232.6 / 50.1 ps fast; clk_fab 126.3 / 15.2 ps slow, 92.6 / 16.4 ps fast | 324.7 / 47.9 ps worst |
+| IR drop, SLVT share, utilization | 3%, 35%, as 1.0 | 1.83% / 1.81%, 22.72%, 45.96% at the floorplan (47.18% final) | 1.83%, 20.91%, 45.96% |
+| Hold buffers in the final design | at most 5,265 (half of 1.0's) | 2,721 (tree 2,454, global route 267, ECO 0), 25.8% of 1.0's | 10,530 |
+| Cell area | under 12,945.3 um2 | 12,398.4 um2 (sign-off), 546.9 um2 (4.2%) less; 89,056 standard cells | 12,945.3 um2 |
 | Power, workload at TT | under 69.04 mW | 68.64 mW, 0.40 mW (0.6%) less | 69.04 mW |
 | Slew and capacitance after routing | no miss | none | 29 slew misses, mended by the ECO |
-| ECO | routes no net again | routed every net for two cells (missed) | routed every net |
-| `make signoff` time | against R10's 161 min | 153 min, of which the ECO's reroute took 37 | 161 min |
+| ECO | routes no net again | changed nothing, routed nothing (116 s) | routed every net |
+| `make signoff` time | against R10's 161 min | 107 min, 54 less | 161 min |
 
 ## Using the repository
 
@@ -216,7 +234,9 @@ minutes from a clean checkout through the views and the project's own
 checks: 9 minutes from synthesis to the tree, 34 for global route, 40
 for detailed route and 38 for the ECO, which routed every net again.
 R9 took 162 minutes in all, 27 of them in its `signoff run`, and the
-release run R10 took 161. In R11 global route took 26 minutes (its steps are timed in `grt.log`) and detailed route 38. The detailed router needs about 41 GB of memory, so nothing heavy should run beside it.
+release run R10 took 161. R12 took 107 minutes: 22 for global route
+(its steps are timed in `grt.log`), 37 for detailed route, 2 for an ECO
+that had nothing to change and 25 for the sign-off. The detailed router needs about 41 GB of memory, so nothing heavy should run beside it.
 
 ## Layout of the repository
 
