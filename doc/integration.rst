@@ -9,8 +9,8 @@ are those of run R10, the release 1.0, and of run R12, whose design
 release 1.1 is (Runs, Routed runs); every table of them names its run. R10 rebuilt the design of run R9 exactly, so R9's
 figures are the same.
 
-Release 1.1 (commit 27fc425, runs R12 and R13) replaces 1.0 in place. It
-changes the flow alone. For the SoC:
+Release 1.1 (commit 27fc425; record run R12, release run R13 not yet
+ended) is to replace 1.0 in place. It changes the flow alone. For the SoC:
 
 - Nothing changes at the pins. The abstract's size, pin names,
   directions, boxes and layers equal 1.0's (``tests/views/compare_lef.py``
