@@ -9,8 +9,10 @@ are those of run R10, the release 1.0, and of run R12, whose design
 release 1.1 is (Runs, Routed runs); every table of them names its run. R10 rebuilt the design of run R9 exactly, so R9's
 figures are the same.
 
-Release 1.1 (commit 27fc425; record run R12, release run R13 not yet
-ended) is to replace 1.0 in place. It changes the flow alone. For the SoC:
+Release 1.1 is not released: its candidate 27fc425 passed the record run
+R12 and failed the release run R13 with two open nets. When it is
+released it replaces 1.0 in place, and it changes the flow alone. The
+figures below are R12's, the candidate's record run. For the SoC:
 
 - Nothing changes at the pins. The abstract's size, pin names,
   directions, boxes and layers equal 1.0's (``tests/views/compare_lef.py``
@@ -21,9 +23,10 @@ ended) is to replace 1.0 in place. It changes the flow alone. For the SoC:
   1.1 are in the second table under Clocks. ``clk_ch``'s latest arrival
   at the slow corner is 6.7 ps later and its skew 4.1 ps wider than 1.0's,
   within the 350 ps and 80 ps of the specification.
-- The block's own hold margin at the fast corner is +5.59 ps in the
-  sign-off (1.0: +7.09), still above the 5 ps that the block keeps for
-  the SoC's flat timing, where inner hold reads a few ps worse.
+- The block's own hold margin at the fast corner is +5.59 ps in R12's
+  sign-off (1.0: +7.09), above the 5 ps that the block keeps for the
+  SoC's flat timing, where inner hold reads a few ps worse; R13 read
+  +4.82 ps, under it.
 - The registers of each scan chain come in another order, taken leaf by
   leaf of the clock tree, while each chain keeps its registers, length,
   scan ports and polarity. Test patterns must be generated again from

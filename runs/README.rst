@@ -58,7 +58,8 @@ earlier starts of it on other commits were stopped (``route_r11.rst``).
 R12 is ``make signoff`` with ``--record`` in a fresh clone of d9f592c,
 uninterrupted, SIGNOFF PASS (``route_r12.rst``), and 27fc425 holds its
 record. R13 is ``make signoff`` with ``--release`` in a fresh clone of
-27fc425 (``release_r13.rst``).
+27fc425, uninterrupted, SIGNOFF FAIL with two open nets after the ECO's
+Vt swap (``release_r13.rst``).
 T1's, R11's and R12's routed hold is at the fast corner alone with the sign-off's
 constraints, in func mode, where the earlier runs' routed figures are the
 flow's own with both corners loaded (about 1 ps lower).
@@ -118,6 +119,10 @@ R12                 global route     +12.99  0       +13.16  0
 R12                 detailed route   +14.03  0       +7.14           0
 R12                 ECO, final       +14.03  0       +5.9    0      0         89,056      12,398
 R12                 sign-off         +14.03  0       +5.59   0      0         89,056      12,398
+R13    27fc425      tree             +15.7   0       +9.95
+R13                 global route     +13.26  0       +13.05  0
+R13                 detailed route   +4.10   0       +7.09           0
+R13                 sign-off         +14.82  0       +4.82   0      0         89,064      12,403
 =====  ===========  ===============  ======  ======  ======  =====  ========  ==========  =========
 
 Figures at the tree and global route are on estimated wires, those after

@@ -88,13 +88,18 @@ From d9f592c the ECO stage (``flow/scripts/eco.tcl``):
 - repairs setup when the routed design reads below 10 ps at the slow
   corner, to a margin of 12 ps, and hold only when the trigger reads below
   5 ps, to 7 ps in the two-corner session;
-- sorts the repair's changes. A cell that changed only its Vt flavor, in
-  place, with the same outline and the same shapes on every routing and cut
-  layer (``same_footprint``), keeps its wires; if nothing else changed, no
-  wire is touched. Any other change is legalized with every other cell
-  locked, and only the changed nets, the nets that the router's markers
-  name and the wires that end off their pins' access points are routed
-  again, with the other wires kept.
+- sorts the repair's changes. In d9f592c a cell that changed only its Vt
+  flavor, in place, with the same outline and the same shapes on every
+  routing and cut layer (``same_footprint``), was taken to keep its wires,
+  and if nothing else changed no net was routed. Any other change is
+  legalized with every other cell locked, and only the changed nets, the
+  nets that the router's markers name and the wires that end off their
+  pins' access points are routed again, with the other wires kept.
+
+That first rule was wrong. In the release run R13 (``release_r13.rst``)
+the ECO made one such swap, routed nothing, and the sign-off found both
+nets of the swapped buffer open. The commit after 27fc425 keeps a swapped
+cell in place but routes its nets again with the others that changed.
 
 ``same_footprint`` compares each master's width, height, pin shapes and
 obstructions on the routing and cut layers. On R11's routed database it
@@ -109,7 +114,17 @@ Run on R11's routed database (in a copy of R11's build tree, from d9f592c,
 variant ``r11``), the ECO read hold 7.09 and 5.89 ps, setup 4.10 ps; the
 repair swapped one buffer (``place8066``, BUFx2 L to SL), which took the
 worst setup to 14.82 ps in the ECO session, and the stage wrote its
-database without routing, in 339 s against R11's 2,235 s.
+database without routing, in 339 s against R11's 2,235 s. That copy's
+sign-off was killed for memory beside another run's router, so the two
+opens that this left were first seen in R13.
+
+With the fix, the ECO ran again on a copy of R13's routed database
+(variant ``ecoprobe2``, outside the flow's make targets). It made the same
+swap and dropped the wires of the 62 nets that end off their pins' access
+points; the swapped buffer's two nets had no wire left to drop by then,
+which points at the repair session (the swap or the incremental global
+route around it) as what removed them. The router then began with 667
+markers in its first pass.
 
 A first try of that run, before ``same_footprint`` left the Vt layers out,
 took the swap for a resized cell and began a kept-wire route of 62 nets

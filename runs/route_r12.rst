@@ -59,15 +59,24 @@ repair), 199 s (hold repair), 163 s (second slew repair), 32 s (last setup
 repair) and 15 s (antennas).
 
 R12's logs equal R11's line for line through placement repair and through
-the tree stage's repairs. The tree stage's last detailed placement then
+the tree stage's repairs. The tree stage's ``optimize_mirroring`` then
 mirrored 29,994 cells where R11's mirrored 29,991, and the runs differ from
 there on: global route read +12.99 ps (R11: +13.26) and the routed design
-+14.03 ps (R11: +4.10). The cause of that first difference is not known;
-the two runs differ in the variant's name and in the ECO stage, which runs
-later. A change of three mirrored cells moved the routed setup by 10 ps,
-so the global-route estimate does not predict the routed setup of this
-design to better than about 10 ps, and the ECO's setup repair is what keeps
-the 10 ps target.
++14.03 ps (R11: +4.10). The release run R13, with the same commit's flow
+and the same variant as R12, mirrored 29,993. Its tree database differs
+from R12's in the orientation of three cells and nothing else (every
+cell's master, place and orientation dumped from both ``4_1_cts.odb``
+files and compared): an inverter, an AO221 and a scan flop of lane 1's
+front end, side by side. The legalized placement before the mirroring
+reads the same in all three runs (546,707.2 um), so the mirroring step
+decides a few ties differently from run to run. Three runs of
+``optimize_mirroring`` alone on R12's placed database (``3_3_repair.odb``)
+mirrored 4,326 cells each time, so the step does not always vary. The flow
+therefore does not repeat exactly from the tree on, which R9 and R10 still
+did. A change of three mirrored cells moved the routed setup by 10 ps, so
+the global-route estimate does not predict the routed setup of this design
+to better than about 10 ps, and the ECO's setup repair is what keeps the
+10 ps target.
 
 Figures
 -------

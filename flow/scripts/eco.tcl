@@ -277,10 +277,14 @@ if {!$skip && [info exists repair] && $repair} {
 
   # Sort the changes
   # A cell that changed only its Vt flavor keeps its outline, pin shapes
-  # and place, so its wires stay valid; any other change is legalized and
-  # routed.
+  # and place, so it stays where it is; any other change is legalized. The
+  # nets of both kinds are routed again: in run R13 the one Vt swap that
+  # the ECO made in place, with no net routed, left both nets of the
+  # swapped buffer without their wires after the incremental global route,
+  # and the sign-off found them open.
   set changed {}
   set swapped 0
+  set swapped_insts {}
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -295,6 +299,7 @@ if {!$skip && [info exists repair] && $repair} {
       if {[same_footprint $before [$inst getMaster]] && $place eq [dict get $places $name]} {
         puts "ECO Vt swap in place: $name [$before getName] to [[$inst getMaster] getName]"
         incr swapped
+        lappend swapped_insts $inst
       } else {
         puts "ECO resized or moved: $name [$before getName] to [[$inst getMaster] getName]"
         lappend changed $inst
@@ -318,13 +323,13 @@ if {!$skip && [info exists repair] && $repair} {
   }
   puts "ECO changes: [llength $changed] cells new, resized or moved, $swapped Vt swaps in place,\
     [dict size $rewired] nets with other pins"
-  set route [expr {$markers > 0 || [llength $changed] > 0 || [dict size $rewired] > 0}]
+  set route [expr {$markers > 0 || [llength $changed] > 0 || $swapped > 0 || [dict size $rewired] > 0}]
   if {!$route} {
     foreach inst $locked {
       $inst setPlacementStatus PLACED
     }
     global_route -end_incremental
-    puts "ECO changed only Vt flavors in place: no cell moved and no wire changed"
+    puts "ECO changed nothing: no cell moved and no wire changed"
   }
 }
 if {$route} {
@@ -341,7 +346,7 @@ if {$route} {
   # stops with DRT-1231 on them. Run R6's ECO stopped at such a pin, which is
   # one of 71 in run R10's routed database.
   set nets [dict merge $off_access $rewired]
-  foreach inst $changed {
+  foreach inst [concat $changed $swapped_insts] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {

@@ -24,7 +24,7 @@ A release is named by its commit. The repository holds no tags.
 | Release | Commit | Runs | What changed |
 |---|---|---|---|
 | 1.0 | fba9837 | R9 (`--record`, of 5bfbfed), R10 (`--release`) | the first signed-off design |
-| 1.1, release run pending | 27fc425 | R12 (`--record`, of d9f592c; SIGNOFF PASS), R13 (`--release`, running) | the flow alone, with the RTL, pins, abstract and testbench of 1.0: a fanout bound at placement repair, scan chains reordered by clock leaf after the tree, hold repaired by class of path, a last setup repair at global route, an ECO that judges hold as the sign-off does, repairs setup to 10 ps and keeps the wires, and the hold buffers counted by class |
+| 1.1, not released | none yet: 27fc425 failed its release run | R12 (`--record`, of d9f592c; SIGNOFF PASS), R13 (`--release` of 27fc425; SIGNOFF FAIL, two opens) | the flow alone, with the RTL, pins, abstract and testbench of 1.0: a fanout bound at placement repair, scan chains reordered by clock leaf after the tree, hold repaired by class of path, a last setup repair at global route, an ECO that judges hold as the sign-off does, repairs setup to 10 ps and routes only the changed nets, and the hold buffers counted by class |
 
 ## Status
 
@@ -44,15 +44,22 @@ and skew of both clocks at each corner, utilization, the SLVT share, the
 5 ps hold margin in both modes, and the hand-off views with their
 self-test.
 
-**Release 1.1** is to be commit 27fc425, a drop-in replacement for 1.0
-with fewer cells, less power and a shorter run, from a change of the flow
-alone. RTL, `design.json`, `tb/`, the constraints and the sign-off
+**Release 1.1** is not released. It is to be a drop-in replacement for
+1.0 with fewer cells, less power and a shorter run, from a change of the
+flow alone; RTL, `design.json`, `tb/`, the constraints and the sign-off
 configuration are those of fba9837. Run R12, `make signoff VARIANT=r12
 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record` in a fresh clone of d9f592c, gave
 SIGNOFF PASS with nothing pending, 28 passed, and the own checks passed,
 in 107 minutes (`runs/route_r12.rst`); 27fc425 holds its record. The
-release run R13 (`--release` of 27fc425 in a fresh clone) has not ended
-yet, so 1.1 is not released. What 1.1 changes:
+release run R13, `--release` of 27fc425 in a fresh clone, failed
+(`runs/release_r13.rst`): its tree stage mirrored three cells otherwise
+than R12's, its routed design read +4.10 ps of setup, and the ECO's one
+Vt swap in place, made without routing, left both nets of the swapped
+buffer open (routing, lvs and parasitics failed; the record's 18 figures
+passed). The flow after 27fc425 routes the nets of a swapped cell again;
+that change has had a trial on R13's routed database only
+(`runs/eco_kept_wires.rst`), and no `--record` and `--release` run of
+it. What 1.1 changes:
 
 - The estimates of the tree stage and of global route were compared with
   extraction on R10 (`runs/correlation.rst`, `make correlation` and `make
@@ -69,13 +76,11 @@ yet, so 1.1 is not released. What 1.1 changes:
   routed designs have no slew or capacitance miss.
 - The ECO (d9f592c, `runs/eco_kept_wires.rst`) takes its hold trigger from
   each mode at the fast corner alone, as the sign-off reads hold, repairs
-  setup below 10 ps to 12 ps, keeps a cell's wires when only its Vt flavor
-  changes, and otherwise routes only the changed nets and the 60 to 70
-  wires that end off their pins' access points (the cause of the router's
-  DRT-1231 stops). R12's routed design met both targets, so its ECO
-  changed nothing; on R11's routed database the same ECO swapped one
-  buffer's Vt and routed nothing (R11's own ECO had routed every net and
-  ended at -0.43 ps).
+  setup below 10 ps to 12 ps, and routes only the changed nets and the 60
+  to 70 wires that end off their pins' access points (the cause of the
+  router's DRT-1231 stops). In d9f592c a cell whose Vt flavor alone
+  changed was left unrouted, which failed R13; the flow now routes it.
+  R12's routed design met both targets, so its ECO changed nothing.
 - Fencing each lane at global placement was tried and lost at global
   route (`runs/place_fences.rst`).
 
@@ -96,17 +101,22 @@ What the sign-off does not judge, or only estimates, as it says itself:
 
 Open points:
 
-- 1.1 has no release run yet (above).
-- 1.1's hold at the fast corner is +5.59 ps in the sign-off, 0.59 ps
-  over the 5 ps margin (1.0: +7.09). The worst path starts at `scan_in[1]`,
-  and the project's hold check, which is also the ECO's hold trigger,
-  reads the flow's port constraints and not the budgets that the sign-off
-  resolves, so it reads +7.14 / +5.91 ps on internal paths and does not
-  see that path.
-- The routed setup of this design moved by 10 ps between R11 and R12 for
-  a difference of three mirrored cells at the tree stage, whose cause is
-  not known (`runs/route_r12.rst`). The global-route estimate therefore
-  does not predict routed setup to better than about 10 ps.
+- 1.1 is not released: no commit has yet passed both a `--record` and a
+  `--release` run (above). The next commit to run is the one with the
+  ECO that routes swapped cells.
+- 1.1's hold at the fast corner is +5.59 ps in R12's sign-off and
+  +4.82 ps in R13's, under the 5 ps target in R13 (1.0: +7.09). The worst
+  path starts at `scan_in[1]`, and the project's hold check, which is also
+  the ECO's hold trigger, reads the flow's port constraints and not the
+  budgets that the sign-off resolves, so it read +7.09 / +5.89 ps in R13
+  and did not see that path. The trigger should read the resolved
+  budgets.
+- The flow does not repeat exactly: the tree stage's `optimize_mirroring`
+  decides a few ties differently from run to run (three cells between R12
+  and R13, from the same placed database), and the routed setup then
+  moved by 10 ps (`runs/route_r12.rst`). The global-route estimate does
+  not predict routed setup to better than about 10 ps, and a release run
+  does not rebuild its record run's database byte for byte.
 - The placed count of 1.0 is 96,746 standard cells, 1.9 times the 50,000
   of the requirements (the limit is 100,000), although three lanes is the
   smallest allowed lane count.
@@ -119,8 +129,9 @@ Open points:
   `runs/mutants.rst` and not checked by a tool.
 - The drc deck has drawn 232 of the 570 windows of release 1.0's layout
   in three draws (the sign-off's and seeds 2 and 3), with no judged marker
-  (`runs/drc_windows.rst`). 1.1's layout is being drawn with further
-  seeds.
+  (`runs/drc_windows.rst`). 1.1 has no released layout to draw yet; on
+  R12's layout the sign-off's draw and seed 2 cover 181 windows, with no
+  judged marker.
 
 **RTL freeze.** The RTL was frozen at commit f10db26. Two changes have
 been made since, each with its reason from the sign-off's rtl check:
@@ -169,7 +180,8 @@ Run R9 (commit 5bfbfed, the same design) gave every figure of this table as well
 ### Targets of 1.1
 
 1.1 keeps every target of 1.0 and adds those below. The figures are R12's
-(commit d9f592c, the design of 27fc425).
+(commit d9f592c), the record run; R13, the release run of 27fc425, failed
+with two opens and read hold +4.82 ps (`runs/release_r13.rst`).
 
 | Target | Bound | R12 | 1.0 (R10) |
 |---|---|---|---|
