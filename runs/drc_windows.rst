@@ -23,3 +23,16 @@ V4.M5.AUX.2, V2.M3.AUX.2, V6.M7.AUX.2), then M1.S.2 and LIG.S.4-5. The
 draws overlap, so three of them cover 40.7% of the windows, and nine tenths
 need about eight more. Release 1.1's layout does not exist yet, so its
 windows are not counted here.
+
+Release 1.1's candidate
+-----------------------
+
+Release 1.1 is not released, so no released layout of it has been drawn.
+On the layout of the record run R12 (``signoff run signoff/srd.toml --only
+drc --seed 2 -D variant=r12 -j 2`` in R12's clone, beside other work) the
+sign-off's draw and seed 2 cover 181 windows, with no marker outside the
+rules that stock blocks break too (68,522 stock markers in 16 rules for
+seed 2). Seeds 3 and 4 on that layout were stopped unfinished, once the
+release run R13 showed that its layout differs from R12's
+(``route_r12.rst``). The flow does not rebuild a layout byte for byte, so
+the windows must be drawn on the released run's own layout.
