@@ -57,7 +57,8 @@ than R12's, its routed design read +4.10 ps of setup, and the ECO's one
 Vt swap in place, made without routing, left both nets of the swapped
 buffer open (routing, lvs and parasitics failed; the record's 18 figures
 passed). The flow after 27fc425 routes the nets of a swapped cell again;
-that change has had a trial on R13's routed database only
+that change has had a trial on R13's routed database only, which routed
+to no marker and read +14.82 ps but was not signed off
 (`runs/eco_kept_wires.rst`), and no `--record` and `--release` run of
 it. What 1.1 changes:
 
