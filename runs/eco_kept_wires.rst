@@ -125,8 +125,8 @@ points; the swapped buffer's two nets had no wire left to drop by then,
 which points at the repair session (the swap or the incremental global
 route around it) as what removed them. The router, at 12 threads, went
 from 667 markers in its first pass through 121, 79, 4 and 4 to 0 in its
-sixth, with no DRT-1231 and no unrouted net left, in about 25 minutes
-(12:02 to 12:27 by the log's times), and the session then read +14.82 ps
+sixth, with no DRT-1231 and no unrouted net left; the router took 16.5 minutes (peak 39.8 GB) and the stage about 35
+with its pin-access scan, and the session then read +14.82 ps
 of setup on the route stage's parasitics. That database was not extracted
 again nor given to the sign-off, so the two nets' routes have not been
 judged; the next record run does that.
