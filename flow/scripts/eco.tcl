@@ -28,6 +28,16 @@ read_spef -corner fast [file join $stage_dir 5_2_route.spef]
 set hold_target 5.0
 set hold_repair_margin 7.0
 
+# Hold trigger
+# A port's budget counts from the register nearest the mean clock arrival,
+# and each session finds that register afresh from its own reading of the
+# tree. On run R13's final database the sign-off's register launched
+# scan_in[1] 1.07 ps earlier than hold_margin.tcl's did, so the sign-off
+# read +4.82 ps where the flow's reading gave +5.89 ps (R12: +5.59 against
+# +5.91). The ECO therefore repairs hold when the fast corner alone reads
+# below the target plus 1.5 ps.
+set hold_trigger 6.5
+
 # Setup target
 # The block keeps 10 ps of setup at the slow corner. Routing takes up to
 # 9 ps off the global route's estimate on lane 0's branch-metric paths (run
@@ -83,9 +93,9 @@ proc timing_misses {} {
   set hold [sta::worst_slack_cmd min]
   set slews [sta::max_slew_violation_count]
   set caps [sta::max_capacitance_violation_count]
-  puts [format "Worst setup %.1f ps (target %.1f ps), worst hold %.1f ps in this session and %.2f ps at the fast corner alone (target %.1f ps), %d slew and %d capacitance misses" \
-    [sta::time_sta_ui $setup] $::setup_target [sta::time_sta_ui $hold] $::signoff_hold $::hold_target $slews $caps]
-  return [expr {[sta::time_sta_ui $setup] < $::setup_target || $::signoff_hold < $::hold_target || $slews > 0 || $caps > 0}]
+  puts [format "Worst setup %.1f ps (target %.1f ps), worst hold %.1f ps in this session and %.2f ps at the fast corner alone (target %.1f ps, repaired below %.1f ps), %d slew and %d capacitance misses" \
+    [sta::time_sta_ui $setup] $::setup_target [sta::time_sta_ui $hold] $::signoff_hold $::hold_target $::hold_trigger $slews $caps]
+  return [expr {[sta::time_sta_ui $setup] < $::setup_target || $::signoff_hold < $::hold_trigger || $slews > 0 || $caps > 0}]
 }
 puts "Before the ECO"
 report_worst_slack -max
@@ -268,7 +278,7 @@ if {!$skip && [info exists repair] && $repair} {
   if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_target} {
     repair_timing -setup -setup_margin $setup_repair_margin
   }
-  if {$signoff_hold < $hold_target} {
+  if {$signoff_hold < $hold_trigger} {
     repair_timing -hold -hold_margin $hold_repair_margin
     # A round of hold repair can leave a few endpoints (RSZ-0064), so a
     # second round takes what the first left.
