@@ -61,8 +61,10 @@ record. R13 is ``make signoff`` with ``--release`` in a fresh clone of
 27fc425, uninterrupted, SIGNOFF FAIL with two open nets after the ECO's
 Vt swap (``release_r13.rst``). R14 is ``make signoff`` with ``--record`` in
 a fresh clone of fac730c, uninterrupted, SIGNOFF PASS (``route_r14.rst``),
-and f555b68 holds its record.
-T1's, R11's, R12's and R14's routed hold is at the fast corner alone with the sign-off's
+and f555b68 holds its record. R15 is release 1.1: ``make signoff`` with
+``--release`` in a fresh clone of f555b68, uninterrupted, SIGNOFF PASS
+(``release_r15.rst``); its database is not R14's, byte for byte.
+T1's, R11's, R12's, R14's and R15's routed hold is at the fast corner alone with the sign-off's
 constraints, in func mode, where the earlier runs' routed figures are the
 flow's own with both corners loaded (about 1 ps lower).
 
@@ -130,6 +132,11 @@ R14                 global route     +12.99  0       +13.16  0
 R14                 detailed route   +14.03  0       +7.14           0
 R14                 ECO, final       +12.68  0       +6.73   0      0         89,058      12,399
 R14                 sign-off         +12.68  0       +6.73   0      0         89,058      12,399
+R15    f555b68      tree             +15.7   0       +9.95
+R15                 global route     +13.26  0       +13.05  0
+R15                 detailed route   +4.10   0       +7.09           0
+R15                 ECO, final       +14.06  0       +7.09   0      0         89,066      12,403
+R15                 sign-off         +14.06  0       +7.09   0      0         89,066      12,403
 =====  ===========  ===============  ======  ======  ======  =====  ========  ==========  =========
 
 Figures at the tree and global route are on estimated wires, those after
@@ -141,7 +148,7 @@ the ECO trials T1 and T2 on R6's and R7's routed databases,
 the wire estimates against extraction and trial T1 (R10's placement with
 1.1's tree and global route, the fitted layers included), ``route_r11.rst``
 R11 and the three starts of it that were stopped, ``route_r12.rst`` R12,
-``release_r13.rst`` R13, ``route_r14.rst`` R14, ``place_fences.rst``
+``release_r13.rst`` R13, ``route_r14.rst`` R14, ``release_r15.rst`` R15, ``place_fences.rst``
 trial L1, ``slew_fanout.rst`` the fanout bound and ``eco_kept_wires.rst``
 the kept-wire ECO trial, and
 ``clock_tree.rst`` the change of the tree between R1 and R2. R7 is ``make
