@@ -8,9 +8,9 @@ hardened as one flat ASAP7 block at 1.1 GHz (SS, 0.63 V, 100 C) with eight
 fakeram macros, three lanes, an AHB-Lite slave on a 400 MHz fabric clock and
 16 scan chains.
 
-![routed layout](runs/layout_r12.png)
+![routed layout](runs/layout_r15.png)
 
-The picture shows run R12's final database, the design of release 1.1,
+The picture shows run R15's final database, the design of release 1.1,
 drawn by `make picture` (`flow/scripts/layout_shapes.py` and
 `routed_image.py`): the eight SRAM macros in outline along the south edge,
 the standard cells coloured by unit, and the signal wires of M2 to M4
@@ -24,7 +24,7 @@ A release is named by its commit. The repository holds no tags.
 | Release | Commit | Runs | What changed |
 |---|---|---|---|
 | 1.0 | fba9837 | R9 (`--record`, of 5bfbfed), R10 (`--release`) | the first signed-off design |
-| 1.1, not released | none yet: 27fc425 failed its release run | R12 (`--record`, of d9f592c; SIGNOFF PASS), R13 (`--release` of 27fc425; SIGNOFF FAIL, two opens) | the flow alone, with the RTL, pins, abstract and testbench of 1.0: a fanout bound at placement repair, scan chains reordered by clock leaf after the tree, hold repaired by class of path, a last setup repair at global route, an ECO that judges hold as the sign-off does, repairs setup to 10 ps and routes only the changed nets, and the hold buffers counted by class |
+| 1.1 | f555b68 | R14 (`--record`, of fac730c), R15 (`--release`); earlier candidates R12 (`--record` of d9f592c, SIGNOFF PASS) and R13 (`--release` of 27fc425, SIGNOFF FAIL, two opens) | the flow alone, with the RTL, pins, abstract and testbench of 1.0: a fanout bound at placement repair, scan chains reordered by clock leaf after the tree, hold repaired by class of path, a last setup repair at global route, an ECO that judges hold as the sign-off does (repairing below 6.5 ps), repairs setup below 10 ps and routes only the changed nets with the other wires kept, and the hold buffers counted by class |
 
 ## Status
 
@@ -44,23 +44,19 @@ and skew of both clocks at each corner, utilization, the SLVT share, the
 5 ps hold margin in both modes, and the hand-off views with their
 self-test.
 
-**Release 1.1** is not released. It is to be a drop-in replacement for
-1.0 with fewer cells, less power and a shorter run, from a change of the
-flow alone; RTL, `design.json`, `tb/`, the constraints and the sign-off
-configuration are those of fba9837. Run R12, `make signoff VARIANT=r12
-SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record` in a fresh clone of d9f592c, gave
-SIGNOFF PASS with nothing pending, 28 passed, and the own checks passed,
-in 107 minutes (`runs/route_r12.rst`); 27fc425 holds its record. The
-release run R13, `--release` of 27fc425 in a fresh clone, failed
-(`runs/release_r13.rst`): its tree stage mirrored three cells otherwise
-than R12's, its routed design read +4.10 ps of setup, and the ECO's one
-Vt swap in place, made without routing, left both nets of the swapped
-buffer open (routing, lvs and parasitics failed; the record's 18 figures
-passed). The flow after 27fc425 routes the nets of a swapped cell again;
-that change has had a trial on R13's routed database only, which routed
-to no marker and read +14.82 ps but was not signed off
-(`runs/eco_kept_wires.rst`), and no `--record` and `--release` run of
-it. What 1.1 changes:
+**Release 1.1** is commit f555b68, a drop-in replacement for 1.0 with
+fewer cells, less power and a shorter run, from a change of the flow
+alone; RTL, `design.json`, `tb/`, the constraints and the sign-off
+configuration are those of fba9837. Run R14, `make signoff VARIANT=r14
+SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record` in a fresh clone of fac730c, gave
+SIGNOFF PASS with nothing pending, 28 passed, own checks passed, in 125
+minutes (`runs/route_r14.rst`); f555b68 holds its record. Run R15, `make
+signoff VARIANT=r14 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--release` in a fresh
+clone of f555b68 with `build/` empty, gave SIGNOFF PASS with nothing
+pending, 29 passed, the record's 18 figures within limits and the own
+checks passed, in 138 minutes (`runs/release_r15.rst`). R15's final
+database is not R14's byte for byte (below). The figures of 1.1 in this
+README are R15's. What 1.1 changes:
 
 - The estimates of the tree stage and of global route were compared with
   extraction on R10 (`runs/correlation.rst`, `make correlation` and `make
@@ -70,23 +66,28 @@ it. What 1.1 changes:
   because they made some setup paths read up to 42 ps too well.
 - The tree stage reorders each scan chain leaf by leaf, and hold is
   repaired by class at the tree (12 and 15 ps) and at global route (13 and
-  16 ps). R12's final design has 2,721 hold buffers against 1.0's 10,530
+  16 ps). R15's final design has 2,718 hold buffers against 1.0's 10,530
   (`make hold-buffers`).
 - The output unit's slew miss came from a 94-load net, and placement
-  repair now bounds fanout at 64 (`runs/slew_fanout.rst`). R11's and R12's
+  repair now bounds fanout at 64 (`runs/slew_fanout.rst`). R11 to R15's
   routed designs have no slew or capacitance miss.
-- The ECO (d9f592c, `runs/eco_kept_wires.rst`) takes its hold trigger from
-  each mode at the fast corner alone, as the sign-off reads hold, repairs
-  setup below 10 ps to 12 ps, and routes only the changed nets and the 60
-  to 70 wires that end off their pins' access points (the cause of the
-  router's DRT-1231 stops). In d9f592c a cell whose Vt flavor alone
-  changed was left unrouted, which failed R13; the flow now routes it.
-  R12's routed design met both targets, so its ECO changed nothing.
+- The ECO (`runs/eco_kept_wires.rst`) takes its hold trigger from each
+  mode at the fast corner alone, as the sign-off reads hold, and repairs
+  hold when that reads below 6.5 ps: the sign-off finds a port's reference
+  register afresh and read R13's `scan_in[1]` path 1.07 ps below the
+  flow's reading (`runs/route_r14.rst`). It repairs setup below 10 ps to
+  12 ps, and routes only the changed nets, the nets of Vt-swapped cells
+  and the 58 to 62 wires that end off their pins' access points (the
+  cause of the router's DRT-1231 stops), with every other wire kept. In
+  R14 it added two hold buffers and routed 62 nets; in R15 it made one Vt
+  swap and added two hold buffers and routed 66 nets, each to no marker.
 - Fencing each lane at global placement was tried and lost at global
   route (`runs/place_fences.rst`).
 
 R11 (`runs/route_r11.rst`), the first candidate, failed its sign-off by
-0.425 ps of setup after an ECO that routed every net again.
+0.425 ps of setup after an ECO that routed every net again; R12 and R13
+(`runs/route_r12.rst`, `runs/release_r13.rst`) are the second candidate,
+whose release run failed on two nets that an in-place Vt swap left open.
 
 What the sign-off does not judge, or only estimates, as it says itself:
 
@@ -102,23 +103,21 @@ What the sign-off does not judge, or only estimates, as it says itself:
 
 Open points:
 
-- 1.1 is not released: no commit has yet passed both a `--record` and a
-  `--release` run (above). The next commit to run is the one with the
-  ECO that routes swapped cells.
-- 1.1's hold at the fast corner is +5.59 ps in R12's sign-off and
-  +4.82 ps in R13's, under the 5 ps target in R13 (1.0: +7.09). The worst
-  path starts at `scan_in[1]`, and the project's hold check, which is also
-  the ECO's hold trigger, reads the flow's port constraints and not the
-  budgets that the sign-off resolves, so it read +7.09 / +5.89 ps in R13
-  and did not see that path. The trigger should read the resolved
-  budgets.
 - The flow does not repeat exactly: the tree stage's `optimize_mirroring`
-  decides a few ties differently from run to run (three cells between R12
-  and R13, from the same placed database), and the routed setup then
-  moved by 10 ps (`runs/route_r12.rst`). The global-route estimate does
-  not predict routed setup to better than about 10 ps, and a release run
-  does not rebuild its record run's database byte for byte.
-- The placed count of 1.0 is 96,746 standard cells, 1.9 times the 50,000
+  decides a few ties differently from run to run (R12 to R15 mirrored
+  29,994, 29,993, 29,992 and 29,994 cells from one placed database), and
+  the routed setup then reads either +14.03 or +4.10 ps
+  (`runs/route_r12.rst`). The ECO closes both, but a release run does not
+  rebuild its record run's database byte for byte, as R10 did R9's.
+- The global-route estimate does not predict routed setup to better than
+  about 10 ps on lane 0's branch-metric paths; the ECO's setup repair is
+  what keeps the 10 ps target in half of the runs.
+- Hold at the fast corner is +7.091 ps in R15's sign-off, 0.002 ps below
+  1.0's +7.093 ps (the target is 5 ps). Port budgets count from a
+  register that each session chooses afresh, so the flow's hold reading
+  of a port path can differ from the sign-off's by about 1 ps; the ECO's
+  trigger carries 1.5 ps for it.
+- The placed count of 1.1 is 89,066 standard cells, 1.8 times the 50,000
   of the requirements (the limit is 100,000), although three lanes is the
   smallest allowed lane count.
 - Two mutants survive the bench (3 and 97 in the release's numbering;
@@ -128,18 +127,15 @@ Open points:
   padding-flag proof into three lemmas, whose combination, like one
   assumption about the fabric side's command kind, is argued in
   `runs/mutants.rst` and not checked by a tool.
-- The drc deck has drawn 232 of the 570 windows of release 1.0's layout
-  in three draws (the sign-off's and seeds 2 and 3), with no judged marker
-  (`runs/drc_windows.rst`). 1.1 has no released layout to draw yet; on
-  R12's layout the sign-off's draw and seed 2 cover 181 windows, with no
-  judged marker.
+- DRC windows: see `runs/drc_windows.rst`. The drc deck has drawn 232 of
+  the 570 windows of release 1.0's layout, with no judged marker.
 
 **RTL freeze.** The RTL was frozen at commit f10db26. Two changes have
 been made since, each with its reason from the sign-off's rtl check:
 commit 5bc00ee declares five registered arrays packed, and commits 03fdab1
 to 8797099 (merged in eefa6b7) give every register of the RTL a partner of
 its own name in the synthesized netlist, so that the check pairs them
-(`runs/README.rst`, `runs/rtl_names.rst`). R6 to R12 made no RTL change. Any
+(`runs/README.rst`, `runs/rtl_names.rst`). R6 to R15 made no RTL change. Any
 further RTL change needs a reason from a report, a review or a failing
 test.
 
@@ -180,25 +176,25 @@ Run R9 (commit 5bfbfed, the same design) gave every figure of this table as well
 
 ### Targets of 1.1
 
-1.1 keeps every target of 1.0 and adds those below. The figures are R12's
-(commit d9f592c), the record run; R13, the release run of 27fc425, failed
-with two opens and read hold +4.82 ps (`runs/release_r13.rst`).
+1.1 keeps every target of 1.0 and adds those below. The figures are those
+of the release run R15 (commit f555b68), with the record run R14 (commit
+fac730c) beside them (`runs/release_r15.rst`, `runs/route_r14.rst`).
 
-| Target | Bound | R12 | 1.0 (R10) |
-|---|---|---|---|
-| RTL, `design.json`, `tb/` | as 1.0 | unchanged from fba9837 | |
-| Abstract (size, pin names, boxes, layers) | equal to 1.0's | equal (`tests/views/compare_lef.py` on R12's and R10's hand-off LEF) | |
-| Sign-off | SIGNOFF PASS, nothing pending, own checks passed | SIGNOFF PASS, 28 passed; own checks 0 failed | SIGNOFF PASS |
-| Setup at the slow corner | at least +10 ps | +14.03 ps (sign-off); +14.03 ps after routing | +13.62 ps |
-| Hold at the fast corner, both modes | at least 5 ps | +5.59 ps (sign-off, both modes); own check +7.14 ps func, +5.91 ps shift | +7.09 ps; +7.09 / +9.69 ps |
-| Insertion delay / skew, each corner | 350 ps / 80 ps | clk_ch 331.4 / 52.0 ps slow, 232.6 / 50.1 ps fast; clk_fab 126.3 / 15.2 ps slow, 92.6 / 16.4 ps fast | 324.7 / 47.9 ps worst |
-| IR drop, SLVT share, utilization | 3%, 35%, as 1.0 | 1.83% / 1.81%, 22.72%, 45.96% at the floorplan (47.18% final) | 1.83%, 20.91%, 45.96% |
-| Hold buffers in the final design | at most 5,265 (half of 1.0's) | 2,721 (tree 2,454, global route 267, ECO 0), 25.8% of 1.0's | 10,530 |
-| Cell area | under 12,945.3 um2 | 12,398.4 um2 (sign-off), 546.9 um2 (4.2%) less; 89,056 standard cells | 12,945.3 um2 |
-| Power, workload at TT | under 69.04 mW | 68.64 mW, 0.40 mW (0.6%) less | 69.04 mW |
-| Slew and capacitance after routing | no miss | none | 29 slew misses, mended by the ECO |
-| ECO | routes no net again | changed nothing, routed nothing (116 s) | routed every net |
-| `make signoff` time | against R10's 161 min | 107 min, 54 less | 161 min |
+| Target | Bound | R15 (release 1.1) | R14 (record) | 1.0 (R10) |
+|---|---|---|---|---|
+| RTL, `design.json`, `tb/` | as 1.0 | unchanged from fba9837 | the same | |
+| Abstract (size, pin names, boxes, layers) | equal to 1.0's | equal (`tests/views/compare_lef.py` on R15's and R10's hand-off LEF) | equal | |
+| Sign-off | SIGNOFF PASS, nothing pending, own checks passed | SIGNOFF PASS, 29 passed, record 18 of 18; own checks 0 failed | SIGNOFF PASS, 28 passed; own checks 0 failed | SIGNOFF PASS |
+| Setup at the slow corner | at least +10 ps | +14.064 ps (sign-off) | +12.676 ps | +13.623 ps |
+| Hold at the fast corner, both modes | at least 5 ps | +7.091 ps (sign-off, both modes); own check +7.09 / +7.09 ps | +6.730 ps; +6.73 / +9.28 ps | +7.093 ps; +7.09 / +9.69 ps |
+| Insertion delay / skew, each corner | 350 ps / 80 ps | clk_ch 335.4 / 56.1 ps slow, 233.0 / 50.5 ps fast; clk_fab 125.6 / 14.4 ps slow, 91.5 / 15.3 ps fast | clk_ch 331.7 / 52.0 ps slow | 324.7 / 47.9 ps worst |
+| IR drop, SLVT share, utilization | 3%, 35%, as 1.0 | 1.83% / 1.81%, 22.73%, 45.96% at the floorplan (47.18% final) | the same within 0.01% | 1.83%, 20.91%, 45.96% |
+| Hold buffers in the final design | at most 5,265 (half of 1.0's) | 2,718 (tree 2,454, global route 262, ECO 2), 25.8% of 1.0's | 2,723 | 10,530 |
+| Cell area | under 12,945.3 um2 | 12,403.3 um2 (sign-off), 542.0 um2 (4.2%) less; 89,066 standard cells | 12,398.6 um2 | 12,945.3 um2 |
+| Power, workload at TT | under 69.04 mW | 68.64 mW, 0.40 mW (0.6%) less | 68.65 mW | 69.04 mW |
+| Slew and capacitance after routing | no miss | none | none | 29 slew misses, mended by the ECO |
+| ECO | routes no net again | 1 Vt swap, 2 hold buffers, 66 nets routed with every other wire kept (26 min) | 2 hold buffers, 62 nets (23 min) | routed every net |
+| `make signoff` time | against R10's 161 min | 138 min, 23 less | 125 min | 161 min |
 
 ## Using the repository
 
@@ -249,7 +245,9 @@ for detailed route and 38 for the ECO, which routed every net again.
 R9 took 162 minutes in all, 27 of them in its `signoff run`, and the
 release run R10 took 161. R12 took 107 minutes: 22 for global route
 (its steps are timed in `grt.log`), 37 for detailed route, 2 for an ECO
-that had nothing to change and 25 for the sign-off. The detailed router needs about 41 GB of memory, so nothing heavy should run beside it.
+that had nothing to change and 25 for the sign-off. The release run R15
+of 1.1 took 138: 21 for global route, 40 for detailed route, 26 for the
+ECO and 32 for the sign-off. The detailed router needs about 41 GB of memory, so nothing heavy should run beside it.
 
 ## Layout of the repository
 
