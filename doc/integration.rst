@@ -5,28 +5,27 @@ The SoC places two copies of ``srd``, one for each actuator. Each copy is a
 flat hard block with its own clocks, resets, AHB-Lite slave and scan chains,
 and you integrate it from the hand-off views alone. Ports and registers are
 described in the interface description. The measured figures on this page
-are those of run R10, the release 1.0, and of run R12, whose design
-release 1.1 is (Runs, Routed runs); every table of them names its run. R10 rebuilt the design of run R9 exactly, so R9's
+are those of run R10, the release 1.0, and of run R15, the release 1.1
+(Runs, Routed runs); every table of them names its run. R10 rebuilt the design of run R9 exactly, so R9's
 figures are the same.
 
-Release 1.1 is not released: its candidate 27fc425 passed the record run
-R12 and failed the release run R13 with two open nets. When it is
-released it replaces 1.0 in place, and it changes the flow alone. The
-figures below are R12's, the candidate's record run. For the SoC:
+Release 1.1 is commit f555b68: its record run R14 (of fac730c) and its
+release run R15 both gave SIGNOFF PASS with nothing pending. It replaces
+1.0 in place, and it changes the flow alone. The figures below are R15's.
+For the SoC:
 
 - Nothing changes at the pins. The abstract's size, pin names,
   directions, boxes and layers equal 1.0's (``tests/views/compare_lef.py``
-  on the hand-off LEF of R12 and R10), and the port budgets of the
+  on the hand-off LEF of R15 and R10), and the port budgets of the
   constraints are 1.0's.
 - The timing views, both netlists, SPEF, the resolved SDC files and the
   clock reports are new; read them in place of 1.0's. The clock figures of
   1.1 are in the second table under Clocks. ``clk_ch``'s latest arrival
-  at the slow corner is 6.7 ps later and its skew 4.1 ps wider than 1.0's,
-  within the 350 ps and 80 ps of the specification.
-- The block's own hold margin at the fast corner is +5.59 ps in R12's
-  sign-off (1.0: +7.09), above the 5 ps that the block keeps for the
-  SoC's flat timing, where inner hold reads a few ps worse; R13 read
-  +4.82 ps, under it.
+  at the slow corner is 10.7 ps later and its skew 8.2 ps wider than
+  1.0's, within the 350 ps and 80 ps of the specification.
+- The block's own hold margin at the fast corner is +7.091 ps in R15's
+  sign-off (1.0: +7.093), above the 5 ps that the block keeps for the
+  SoC's flat timing, where inner hold reads a few ps worse.
 - The registers of each scan chain come in another order, taken leaf by
   leaf of the clock tree, while each chain keeps its registers, length,
   scan ports and polarity. Test patterns must be generated again from
@@ -113,16 +112,16 @@ balance.
    clk_fab  fast    370     75.5        84.3        91.4        15.8
    =======  ======  ======  ==========  ==========  ==========  =======
 
-.. table:: Clock figures of release 1.1, run R12 (final design, extracted, clock reports)
+.. table:: Clock figures of release 1.1, run R15 (final design, extracted, clock reports)
 
    =======  ======  ======  ==========  ==========  ==========  =======
    Clock    Corner  Sinks   Earliest    Mean        Latest      Skew
                             (ps)        (ps)        (ps)        (ps)
    =======  ======  ======  ==========  ==========  ==========  =======
-   clk_ch   slow    12,656  279.4       302.2       331.4       52.0
-   clk_ch   fast    12,656  182.5       207.1       232.6       50.1
-   clk_fab  slow    370     111.1       119.2       126.3       15.2
-   clk_fab  fast    370     76.1        84.5        92.6        16.4
+   clk_ch   slow    12,656  279.3       301.4       335.4       56.1
+   clk_ch   fast    12,656  182.5       206.5       233.0       50.5
+   clk_fab  slow    370     111.2       119.1       125.6       14.4
+   clk_fab  fast    370     76.2        84.3        91.5        15.3
    =======  ======  ======  ==========  ==========  ==========  =======
 
 The ``clk_ch`` sinks include the eight SRAM clock pins. In R10 the registers
@@ -207,24 +206,25 @@ closed with.
    Hold, typical corner   +10.73 ps           func and shift modes
    =====================  ==================  =============================
 
-.. table:: Timing figures of release 1.1, run R12 (sign-off, extracted, 5% OCV)
+.. table:: Timing figures of release 1.1, run R15 (sign-off, extracted, 5% OCV)
 
    =====================  ==================  =============================
    Check                  Slack               Note
    =====================  ==================  =============================
-   Setup, slow corner     +14.03 ps           worst of both modes, in func
-   Hold, fast corner      +5.59 ps            func and shift modes, from
-                                              ``scan_in[1]``; the required
-                                              margin is 5 ps
-   Hold, typical corner   +12.25 ps           func and shift modes
+   Setup, slow corner     +14.06 ps           worst of both modes, in func
+   Hold, fast corner      +7.09 ps            func and shift modes; the
+                                              required margin is 5 ps
+   Hold, typical corner   +16.64 ps           func and shift modes
    =====================  ==================  =============================
 
-So 1.0 keeps 2.09 ps of hold beyond the required 5 ps at the fast corner,
-and 1.1 keeps 0.59 ps. The project's own target checks fail a run whose hold slack at the
-fast corner is below 5 ps in either mode; in R10 they read +7.09 ps in func
-mode and +9.69 ps in shift mode, and in R12 +7.14 and +5.91 ps, with the
-fast corner alone loaded. They read the flow's port constraints, so they do
-not see the sign-off's worst path of R12, which starts at a port.
+So 1.0 and 1.1 each keep 2.09 ps of hold beyond the required 5 ps at the
+fast corner. The project's own target checks fail a run whose hold slack at
+the fast corner is below 5 ps in either mode; in R10 they read +7.09 ps in
+func mode and +9.69 ps in shift mode, and in R15 +7.09 ps in both, with the
+fast corner alone loaded. A port's budget counts from the register nearest
+the mean clock arrival, which each timing session finds afresh, so a port
+path can read about 1 ps otherwise in your session than in the block's
+(run R13: 1.07 ps).
 
 Resets
 ------
@@ -265,7 +265,7 @@ length returns the pattern inverted, and your test program must expect
 that. The lengths are set at each run, so take them from the run's scan
 report.
 
-.. table:: Scan chains of runs R10 and R12
+.. table:: Scan chains of runs R10 and R15
 
    ========  ========  =======  ============
    Chains    Clock     Length   scan_out
@@ -275,7 +275,7 @@ report.
    15        clk_fab   370      not inverted
    ========  ========  =======  ============
 
-R10's and R12's scan shift simulations on the final database shifted a pattern through
+R10's and R15's scan shift simulations on the final database shifted a pattern through
 every chain and found it at each ``scan_out`` after exactly the chain
 length, with this polarity.
 
@@ -302,7 +302,7 @@ flip-chip bumps above the block.
    Static drop, VSS                   1.81% (12.7 mV)
    =================================  ==============================
 
-.. table:: Power figures of release 1.1, run R12 (sign-off)
+.. table:: Power figures of release 1.1, run R15 (sign-off)
 
    =================================  ==============================
    Figure                             Value
