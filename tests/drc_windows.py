@@ -49,6 +49,7 @@ def main():
     pitch_x = width / columns
     pitch_y = height / rows
     covered = set()
+    draws = {}
     print(f"die {width} by {height} um, {columns} by {rows} = {total} windows of {pitch_x:.3f} by {pitch_y:.3f} um")
     print(f"{'run':40} {'windows':>8} {'new':>5} {'covered':>8} {'markers':>8} {'stock':>8}")
     for folder in sys.argv[3:]:
@@ -71,9 +72,17 @@ def main():
         if len(cells) != len(names):
             fail(f"{drc_dir}: {len(names)} windows fall on {len(cells)} grid cells")
         new = cells - covered
+        for cell in cells:
+            draws[cell] = draws.get(cell, 0) + 1
         covered |= cells
         print(f"{folder[-40:]:40} {len(cells):8d} {len(new):5d} {len(covered):8d} "
               f"{figures['drc_violations']['value']:8} {figures['drc_stock_markers']['value']:8} {check.get('status')}")
+    # Map of the die, north at the top: how many runs drew each window
+    # (9 for nine or more, '.' for none)
+    print("draws per window, north at the top, west at the left")
+    for row in range(rows - 1, -1, -1):
+        print("    " + "".join(str(min(draws[(column, row)], 9)) if (column, row) in draws else "."
+                                for column in range(columns)))
     print(f"drc_windows: {len(covered)} of {total} windows covered ({100.0 * len(covered) / total:.1f}%)")
 
 
