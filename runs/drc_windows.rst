@@ -24,15 +24,68 @@ draws overlap, so three of them cover 40.7% of the windows, and nine tenths
 need about eight more. Release 1.1's layout does not exist yet, so its
 windows are not counted here.
 
-Release 1.1's candidate
------------------------
+Release 1.1
+-----------
 
-Release 1.1 is not released, so no released layout of it has been drawn.
-On the layout of the record run R12 (``signoff run signoff/srd.toml --only
-drc --seed 2 -D variant=r12 -j 2`` in R12's clone, beside other work) the
-sign-off's draw and seed 2 cover 181 windows, with no marker outside the
-rules that stock blocks break too (68,522 stock markers in 16 rules for
-seed 2). Seeds 3 and 4 on that layout were stopped unfinished, once the
-release run R13 showed that its layout differs from R12's
-(``route_r12.rst``). The flow does not rebuild a layout byte for byte, so
-the windows must be drawn on the released run's own layout.
+On release 1.1's layout (run R15's ``6_final.gds``, commit f555b68),
+``signoff run signoff/srd.toml --only drc --seed N -D variant=r14 -j 3
+--out build/signoff/drc_seedN`` ran in R15's clone with R15's build tree,
+seeds 2 to 11, 13 and 14, up to five at a time, from R15's GDS on (seeds 2
+and 3 beside R15's views and sign-off). Each took 21 to 28 minutes. Seed 12
+was stopped unfinished, before this record was written, and is not
+counted. ``tests/drc_windows.py`` counts the windows and maps how many
+draws covered each::
+
+    die 297.216 by 185.76 um, 30 by 19 = 570 windows of 9.907 by 9.777 um
+    run                                       windows   new  covered  markers    stock
+    /var/cache/srd-r15/signoff/srd                114   114      114        0    70827 pass
+    /var/cache/srd-r15/signoff/drc_seed2          114    67      181        0    68428 pass
+    /var/cache/srd-r15/signoff/drc_seed3          114    52      233        0    69064 pass
+    /var/cache/srd-r15/signoff/drc_seed4          114    26      259        0    69469 pass
+    /var/cache/srd-r15/signoff/drc_seed5          114    16      275        0    68442 pass
+    /var/cache/srd-r15/signoff/drc_seed6          114    18      293        0    69178 pass
+    /var/cache/srd-r15/signoff/drc_seed7          114    17      310        0    69526 pass
+    /var/cache/srd-r15/signoff/drc_seed8          114    13      323        0    69397 pass
+    /var/cache/srd-r15/signoff/drc_seed9          114     9      332        0    68429 pass
+    /var/cache/srd-r15/signoff/drc_seed10         114     8      340        0    70258 pass
+    /var/cache/srd-r15/signoff/drc_seed11         114     4      344        0    68633 pass
+    /var/cache/srd-r15/signoff/drc_seed13         114     7      351        0    69613 pass
+    /var/cache/srd-r15/signoff/drc_seed14         114     7      358        0    68170 pass
+    draws per window, north at the top, west at the left
+        2......1.121.235554443563232..
+        ........56751586485833675365..
+        ........5315645787438721222..1
+        ....33155473777231356552332..1
+        ...1254338645.4321224246353...
+        ....2557557655554434221..1...1
+        .1..15688799642454954753334211
+        112255558873886885458753446681
+        135386755356586146654524233552
+        111658559476353673631763772..1
+        ....45181....57982....5744....
+        ....141.2....5555.....3121....
+        ....7734....128551....3.1.1...
+        ...155313...24836....17.......
+        ....24.31...176752....7.4.....
+        ...11516.....2768....1413.....
+        ....22.4....19646....15.211...
+        ...113.42....67661....4.13....
+        ....2..33....55751....4.221...
+    drc_windows: 358 of 570 windows covered (62.8%)
+
+Every draw passed: no marker outside the rules that stock blocks break
+too, in any of the 358 windows drawn. The stock markers fall in 16 to 18
+rules per draw (68,170 to 70,827 markers).
+
+The target of nine tenths of the windows (513 of 570) is not met: 13
+draws cover 358 windows (62.8%). The draws are not uniform over the die.
+The new windows per draw fell from 67 (seed 2) to 4 to 9 (seeds 9 to 14),
+where an even draw of 114 from 570 would still add about 45. The map shows
+where they do not fall: the windows over the eight SRAM macros along the
+south edge, whose cells are black boxes here, the strips between them, and
+the west and north-west edge of the die.
+The windows drawn most often lie in the lanes' dense logic. At the last
+draws' rate, each further seed of about 25 minutes adds some 5 windows, so
+the remaining 155 windows to nine tenths are out of reach by seeds; the
+drc group does not offer a draw of chosen windows. What the windows not
+drawn hold was not examined.

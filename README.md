@@ -98,7 +98,7 @@ What the sign-off does not judge, or only estimates, as it says itself:
 - Equivalence and the rtl check compare only with `scan_en` and
   `test_mode` at 0. Scan is checked by the project's shift simulation.
 - The drc deck ran on 114 of the die's 570 windows in each sign-off, and
-  16 rules that stock blocks break too are not judged.
+  16 to 18 rules that stock blocks break too are not judged.
   `tests/drc_windows.py` counts the windows that several runs have drawn.
 
 Open points:
@@ -127,8 +127,13 @@ Open points:
   padding-flag proof into three lemmas, whose combination, like one
   assumption about the fabric side's command kind, is argued in
   `runs/mutants.rst` and not checked by a tool.
-- DRC windows: see `runs/drc_windows.rst`. The drc deck has drawn 232 of
-  the 570 windows of release 1.0's layout, with no judged marker.
+- DRC windows: on release 1.1's layout (R15) the sign-off's draw and 12
+  further seeds cover 358 of the 570 windows (62.8%), with no judged
+  marker; the nine tenths of the target are not met, because the draws
+  favour the lanes' dense logic and seldom or never fall over the SRAMs
+  and the west and north-west edge, so later seeds add 4 to 9 windows each
+  (`runs/drc_windows.rst`). On release 1.0's layout 232 windows were drawn,
+  with no judged marker.
 
 **RTL freeze.** The RTL was frozen at commit f10db26. Two changes have
 been made since, each with its reason from the sign-off's rtl check:
