@@ -20,9 +20,9 @@ No draw found a marker outside the rules that stock blocks break too. The
 stock markers fall in 17 rules in seed 3 (the sign-off's draw had 16), most
 of them the via-to-metal rules of the kit's auxiliary layers (V7.M8.AUX.2,
 V4.M5.AUX.2, V2.M3.AUX.2, V6.M7.AUX.2), then M1.S.2 and LIG.S.4-5. The
-draws overlap, so three of them cover 40.7% of the windows, and nine tenths
-need about eight more. Release 1.1's layout does not exist yet, so its
-windows are not counted here.
+draws overlap, so three of them cover 40.7% of the windows. The estimate
+once made here, that nine tenths would need about eight more, took the
+draws as even; release 1.1's draws below show that they are not.
 
 Release 1.1
 -----------
