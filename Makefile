@@ -10,10 +10,41 @@ OPENROAD ?= openroad
 export FLOW_HOME NUM_CORES
 export PYTHON_EXE ?= python3
 
+# Level: the product srd (three lanes) or the four-lane derivative srd4
+# Each level has its own sign-off configuration, design file, build folder and
+# sign-off folder, so that builds of both stand side by side in one checkout.
+# The lane count reaches synthesis (flow/config.mk), the sign-off's design and
+# bench (the design file's defines) and every stage's hash.
+# BUMP_VDD and BUMP_VSS give the bump array of the drop analysis (columns,
+# then rows, in um from the die's lower left corner), from which
+# bump-sources derives the configuration's feed points.
+LEVEL ?= srd
+ifeq ($(LEVEL),srd)
+LANES :=
+BUILD := build/flow
+DESIGN_FILE := design.json
+BUMP_VDD := {11.3 61.3 111.3 161.3 211.3 261.3} {18 68 118 168}
+BUMP_VSS := {36.3 86.3 136.3 186.3 236.3 286.3} {43 93 143}
+else ifeq ($(LEVEL),srd4)
+LANES := 4
+BUILD := build/srd4/flow
+DESIGN_FILE := designs/srd4.json
+BUMP_VDD := {20 70 120 170 220 270} {23.4 73.4 123.4 173.4}
+BUMP_VSS := {45 95 145 195 245 295} {48.4 98.4 148.4}
+else
+$(error LEVEL is srd or srd4, not $(LEVEL))
+endif
+CONFIG := signoff/$(LEVEL).toml
+SIGNOFF_OUT := build/signoff/$(LEVEL)
+export SRD_LEVEL := $(LEVEL)
+export SRD_LANES := $(LANES)
+export SRD_BUILD := $(BUILD)
+export SRD_DESIGN := $(DESIGN_FILE)
+export SRD_CONFIG := $(CONFIG)
+
 # Build folders
 VARIANT := base
 export FLOW_VARIANT := $(VARIANT)
-BUILD := build/flow
 ORFS_WORK := $(BUILD)/orfs
 NETLIST := $(ORFS_WORK)/results/asap7/srd/$(VARIANT)/1_2_yosys.v
 DB := $(BUILD)/$(VARIANT)/db
@@ -30,9 +61,9 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
 RTL := $(sort $(wildcard rtl/*.sv))
-SCRIPT_COMMON := flow/scripts/settings.tcl
+SCRIPT_COMMON := flow/scripts/settings.tcl flow/scripts/mirror.tcl
 
-.PHONY: synth floorplan place cts grt route final gds picture hold-buffers correlation rc-fit views view-check own-checks targets signoff report check check-floorplan check-func check-shift clean FORCE bench bench-lanes model-test cases early ci x-reset scan-shift
+.PHONY: bump-sources synth floorplan place cts grt route final gds picture hold-buffers correlation rc-fit views view-check own-checks targets signoff report check check-floorplan check-func check-shift clean FORCE bench bench-lanes model-test cases early ci x-reset scan-shift
 
 synth: $(NETLIST)
 floorplan: $(DB)/2_6_power.odb
@@ -49,7 +80,7 @@ report: $(REPORTS)/placement.png
 # any settings that are not in a file.
 define hash_inputs
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(STAMPS)/$(1).new
+	@{ sha256sum $(2); echo '$(3)'; echo 'LEVEL=$(LEVEL) SRD_LANES=$(LANES)'; } | sha256sum > $(STAMPS)/$(1).new
 	@if cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).hash; then \
 	  rm $(STAMPS)/$(1).new; \
 	else \
@@ -247,12 +278,24 @@ check-floorplan: $(DB)/3_3_repair.odb
 check-func check-shift: check-%: $(DB)/3_3_repair.odb
 	CHECK_MODE=$* $(OPENROAD) -no_init -exit flow/scripts/check_placed.tcl 2>&1 | tee $(LOGS)/check_$*.log
 
+# Derive the drop analysis's feed points from the bump array and the grid
+# and compare them with the level's configuration, which holds them as
+# generated here
+bump-sources: $(DB)/2_6_power.odb
+	@mkdir -p $(REPORTS)
+	DATABASE=$(DB)/2_6_power.odb BUMP_VDD='$(BUMP_VDD)' BUMP_VSS='$(BUMP_VSS)' SOURCES_OUT=$(REPORTS)/bump_sources.toml \
+	  $(OPENROAD) -no_init -exit flow/scripts/bump_sources.tcl
+	python3 -c 'import sys; config = open(sys.argv[1]).read(); block = open(sys.argv[2]).read().strip(); \
+	  sys.exit(0 if block in config else "the feed points in " + sys.argv[1] + " are not those of " + sys.argv[2])' \
+	  $(CONFIG) $(REPORTS)/bump_sources.toml
+	@echo "$(CONFIG) holds the feed points of $(REPORTS)/bump_sources.toml"
+
 # Verification
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
 bench:
-	$(SIGNOFF) run signoff/srd.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)_bench
 
 bench-lanes:
 	bash tests/run_lanes.sh
@@ -270,7 +313,7 @@ scan-shift: $(DB)/3_3_repair.odb
 	bash tests/scan_shift/run.sh
 
 early: $(DB)/3_3_repair.odb
-	$(SIGNOFF) run signoff/srd.toml --early $(DB)/3_3_repair.odb -j $(SIGNOFF_CORES) --out build/signoff/early
+	$(SIGNOFF) run $(CONFIG) --early $(DB)/3_3_repair.odb -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)_early
 
 # The project's own checks on the final design
 own-checks: $(GDS) views
@@ -299,7 +342,7 @@ SIGNOFF_FLAGS ?=
 signoff: $(GDS) views picture hold-buffers
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks > $(LOGS)/own_checks.log 2>&1 & own=$$!; \
-	$(SIGNOFF) run signoff/srd.toml -D variant=$(VARIANT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/srd || status=1; \
+	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	if wait $$own; then echo "own checks passed"; else echo "own checks failed"; status=1; fi; \
 	tail -n 8 $(LOGS)/own_checks.log; \
 	exit $$status

@@ -7,6 +7,12 @@ SRD_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 # Sources
 export VERILOG_FILES = $(sort $(wildcard $(SRD_ROOT)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
+
+# Lane count of the level (the Makefile's LEVEL): srd4 defines SRD_LANES = 4,
+# and srd leaves it undefined, so that srd_pkg takes its default of three
+ifneq ($(strip $(SRD_LANES)),)
+export VERILOG_DEFINES = -D SRD_LANES=$(SRD_LANES)
+endif
 export SDC_FILE = $(SRD_ROOT)/constraints/srd.sdc
 
 # Macros by name from the platform

@@ -14,10 +14,13 @@ mkdir -p "$logs"
 # The flow keeps NUM_CORES, which the placed database depends on. The benches
 # run beside synthesis, which takes one thread. After placement the report's
 # global route keeps NUM_CORES too, and the checks beside it take one thread
-# each, so that the machine's 15 cores hold about 14 threads at most.
+# each, so that the machine's 15 cores hold about 14 threads at most. srd4's
+# bench (two threads) and its synthesis (one) run beside srd's synthesis and
+# benches, before srd's placement needs the cores.
 bench_cores=${CI_BENCH_CORES:-6}
 check_cores=${CI_CHECK_CORES:-1}
 early_cores=${CI_EARLY_CORES:-3}
+srd4_cores=${CI_SRD4_CORES:-2}
 
 # Run the benches at a lower priority
 # Synthesis outlasts them and sets the length of the run, so it gets the
@@ -69,13 +72,28 @@ bench=$!
 ) &
 lanes=$!
 
+# Synthesize srd4 and run its bench, then compare the lane counts of both
+# levels' synthesis reports once srd's flow has passed synthesis
+(
+  step bench-srd4 "${aside[@]}" make --no-print-directory bench LEVEL=srd4 SIGNOFF_CORES="$srd4_cores"
+  step synth-srd4 "${aside[@]}" make --no-print-directory synth LEVEL=srd4
+  while [ ! -f "$logs/place.status" ] && [ ! -s "build/flow/base/reports/synth_cells.txt" ]; do
+    sleep 5
+  done
+  step levels bash -c 'bash tests/levels/run.sh && bash tests/levels/run.sh --self-test'
+) &
+levels=$!
+
 # Print each step's log once it ends, in a fixed order
-names=(model bench lanes x-reset place "${after_place[@]}")
+names=(model bench lanes x-reset bench-srd4 synth-srd4 levels place "${after_place[@]}")
 titles=(
   "Checking the reference model"
   "Running the bench, coverage and mutants"
   "Running the short cases at every LANES value"
   "Running the four-state reset check"
+  "Running srd4's bench, coverage and mutants at four lanes"
+  "Synthesizing srd4"
+  "Comparing the lane counts of srd's and srd4's synthesis reports"
   "Running the flow through placement"
   "Reporting on the placed design"
   "Checking the floorplan of the placed design"
@@ -92,7 +110,7 @@ for index in "${!names[@]}"; do
 
   # Wait for the step, and give up once every group has ended without it
   while [ ! -f "$logs/$name.status" ]; do
-    if ! kill -0 "$flow" "$bench" "$lanes" 2> /dev/null; then
+    if ! kill -0 "$flow" "$bench" "$lanes" "$levels" 2> /dev/null; then
       sleep 1
       [ -f "$logs/$name.status" ] || echo "lost 0" > "$logs/$name.status"
       break

@@ -23,6 +23,7 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 puts "SRAM clock pins taken off the tree: [llength $sram_clocks]"
+step_check sram_pins_off
 
 # Give the registers near the clock entry a subtree of their own
 # clk_ch enters on the west edge, and the H-tree reached the capture registers
@@ -62,6 +63,7 @@ $west_buffer setLocation [expr {$sum_x / [llength $west_pins]}] [expr {$sum_y / 
 $west_buffer setPlacementStatus PLACED
 detailed_placement
 puts "Registers on the west subtree: [llength $west_pins]"
+step_check west_subtree
 
 # Build the trees for both clocks
 # Strong SLVT buffers and clusters of up to 30 sinks keep the tree shallow.
@@ -78,6 +80,7 @@ clock_tree_synthesis \
   -sink_clustering_size 30 \
   -sink_clustering_max_diameter 30 \
   -repair_clock_nets
+step_check tree
 
 # Give a register left on a branch of the tree a buffer of its own
 # The tree builder can leave a register that it clustered alone on a branch net
@@ -130,6 +133,7 @@ foreach net [$block getNets] {
   }
 }
 puts "Registers given a buffer of their own on a branch net: $branch_index"
+step_check branch_buffers
 
 # Hang each SRAM's clock pin on the register tree
 # Each SRAM gets a buffer of its own beside the leaf buffer of the nearest
@@ -190,6 +194,7 @@ foreach entry $sram_clocks {
     [$inst getName] [$leaf getName] [expr {$distance / double($dbu)}]]
   incr index
 }
+step_check srams_on_tree
 
 # Reorder each chain leaf by leaf
 # Stitching ordered each band of flops by x before the tree existed, so on
@@ -308,6 +313,7 @@ dict for {chain names} $chains {
 }
 close $tree_listing
 puts "Scan hops between leaves: $hops_before before reordering, $hops_after after"
+step_check chains_reordered
 
 # Remove buffers left without loads
 # Placement repair buffered some scan hops, and a buffer that fed only the
@@ -341,6 +347,7 @@ while {[llength $detached] > 0} {
   incr removed
 }
 puts "Buffers removed with their scan hops: $removed"
+step_check hop_buffers_removed
 
 # Re-source the constraints on the built tree
 # With the tree built, the port budgets count from the registers' mean clock
@@ -358,20 +365,24 @@ puts "After the tree"
 report_worst_slack -max
 report_worst_slack -min
 report_clock_skew
+step_check tree_legalized
 
 # Repair setup at the slow corner and hold at the fast corner
 # The hold margins are a step under global route's, which tops them up on its
 # closer estimate.
 repair_design -max_wire_length 100
+step_check repair_design
 repair_timing -setup -setup_margin 10
+step_check repair_setup
 repair_hold_by_class 12 15
+step_check repair_hold
 
 # Legalize and check
 detailed_placement
 check_placement
-optimize_mirroring
+step_check legalized
 estimate_parasitics -placement
-puts "After repair"
+puts "After repair, before mirroring"
 report_design_area
 report_worst_slack -max
 report_worst_slack -min
@@ -381,4 +392,5 @@ report_clock_skew
 # Connect the supplies of the new cells
 global_connect
 
-save_stage 4_1_cts
+# Mirror cells in a fresh session, where the result repeats, and write the stage
+save_stage_mirrored 4_1_cts

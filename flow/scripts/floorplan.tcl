@@ -35,6 +35,20 @@ set die_height [expr {$core_height + 2.0 * $core_margin}]
 set sites [expr {round(($aspect_ratio * $die_height - 2.0 * $core_margin) / $site_width)}]
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2.0 * $core_margin}]
+set rule_line [format "rule's die       %.3f x %.3f um (%d rows of %d sites)" $die_width $die_height $rows $sites]
+
+# Take the level's given outline, where it has one
+if {[llength $fixed_outline] == 4} {
+  lassign $fixed_outline given_width given_height rows sites
+  set core_height [expr {$rows * $row_height}]
+  set core_width [expr {$sites * $site_width}]
+  set die_height [expr {$core_height + 2.0 * $core_margin}]
+  set die_width [expr {$core_width + 2.0 * $core_margin}]
+  if {abs($die_width - $given_width) > 1e-6 || abs($die_height - $given_height) > 1e-6} {
+    error [format "the given die %.3f x %.3f um is not %d rows of %d sites inside the margin (%.3f x %.3f um)" \
+      $given_width $given_height $rows $sites $die_width $die_height]
+  }
+}
 
 # Create the rows and tracks
 set die [list 0 0 [format %.3f $die_width] [format %.3f $die_height]]
@@ -54,7 +68,9 @@ foreach line [list \
   [format "aspect ratio     %.4f" [expr {$die_width / $die_height}]] \
   [format "cell area        %.1f um2" $cell_area] \
   [format "macro area       %.1f um2" $macro_area] \
-  [format "utilization      %.2f %%" [expr {100.0 * $utilization}]]] {
+  [format "utilization      %.2f %%" [expr {100.0 * $utilization}]] \
+  [expr {[llength $fixed_outline] == 4 ? "outline          given for level $level" : "outline          by the rule"}] \
+  $rule_line] {
   puts $line
   puts $report $line
 }

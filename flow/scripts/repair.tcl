@@ -30,9 +30,9 @@ repair_design -max_wire_length 100
 # Legalize and check
 detailed_placement
 check_placement
-optimize_mirroring
+step_check legalized
 
-# Report the result
+# Report the result, before mirroring
 estimate_parasitics -placement
 report_design_area
 report_worst_slack -max
@@ -41,4 +41,5 @@ report_tns
 # Connect the supplies of the new cells
 global_connect
 
-save_stage 3_3_repair
+# Mirror cells in a fresh session, where the result repeats, and write the stage
+save_stage_mirrored 3_3_repair

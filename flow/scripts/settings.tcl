@@ -11,7 +11,17 @@ set variant base
 if {[info exists ::env(FLOW_VARIANT)]} {
   set variant $::env(FLOW_VARIANT)
 }
-set build_dir [file join $project_dir build flow]
+# The Makefile names the level's build folder (SRD_BUILD, relative to the
+# project); without it the flow builds the product srd in build/flow.
+set level srd
+if {[info exists ::env(SRD_LEVEL)] && $::env(SRD_LEVEL) ne ""} {
+  set level $::env(SRD_LEVEL)
+}
+if {[info exists ::env(SRD_BUILD)] && $::env(SRD_BUILD) ne ""} {
+  set build_dir [file join $project_dir $::env(SRD_BUILD)]
+} else {
+  set build_dir [file join $project_dir build flow]
+}
 set netlist [file join $build_dir orfs results asap7 srd $variant 1_2_yosys.v]
 set stage_dir [file join $build_dir $variant db]
 set report_dir [file join $build_dir $variant reports]
@@ -58,6 +68,24 @@ set core_margin 2.16
 set macro_halo 2.16
 set row_height 0.27
 set site_width 0.054
+
+# Outline given as numbers
+# srd's die follows from its scan netlist by the rule in the floorplan stage.
+# srd4 takes the die and core that the same rule gave for its four-lane scan
+# netlist (14,815.7 um2 of cells, 12,672.2 um2 of macros): one row more or
+# less moves the die by about 170 um2, and its outline is a goal of its
+# limits, so it is not computed afresh from each synthesis.
+set fixed_outline {}
+switch $level {
+  srd {}
+  srd4 {
+    # die width and height, then rows and sites of the core
+    set fixed_outline {314.928 196.830 713 5752}
+  }
+  default {
+    error "unknown level $level"
+  }
+}
 
 # Signal layers
 # Signals may use M1 to M7. M1 carries the cell pins and rails, so global
@@ -140,9 +168,48 @@ proc open_stage_corners {name} {
   read_flow_constraints
 }
 
+# Write the database after a step when SRD_STEP_DIR names a folder
+# Two runs of a stage from one database can then be compared step by step, to
+# find the first command whose result differs.
+set ::step_index 0
+proc step_check {label} {
+  if {![info exists ::env(SRD_STEP_DIR)] || $::env(SRD_STEP_DIR) eq ""} {
+    return
+  }
+  file mkdir $::env(SRD_STEP_DIR)
+  incr ::step_index
+  set file_name [file join $::env(SRD_STEP_DIR) [format "%02d_%s.odb" $::step_index $label]]
+  write_db $file_name
+  puts "Step $::step_index ($label) written to $file_name"
+}
+
 proc save_stage {name} {
   puts "Writing [stage_file $name]"
   write_db [stage_file $name]
+}
+
+# Write a stage's database with its cells mirrored in a fresh session
+# optimize_mirroring visits the nets in the order of a hash table keyed by
+# their addresses in memory, and sorts them by half perimeter, so nets of
+# equal length keep that order. After the tree builder and repair have made
+# cells and nets in a session, those addresses differ from run to run: two
+# runs of the tree stage from one placed database wrote the same database
+# after every step up to mirroring and differed after it, with 29,993 cells
+# mirrored in each. Reading the unmirrored database afresh gives the nets the
+# same order: eight sessions on one database, some with another environment
+# or with address randomization off, mirrored the same cells.
+proc save_stage_mirrored {name} {
+  set unmirrored [stage_file ${name}_unmirrored]
+  puts "Writing $unmirrored"
+  write_db $unmirrored
+  puts "Mirroring cells in a session of its own"
+  exec env MIRROR_IN=$unmirrored MIRROR_OUT=[stage_file $name] [info nameofexecutable] \
+    -no_init -exit [file join $::project_dir flow scripts mirror.tcl] >@ stdout 2>@ stderr
+  if {![file exists [stage_file $name]] || [file mtime [stage_file $name]] < [file mtime $unmirrored]} {
+    error "the mirroring session did not write [stage_file $name]"
+  }
+  file delete $unmirrored
+  puts "Wrote [stage_file $name]"
 }
 
 # Module of each hierarchical path in the synthesized netlist

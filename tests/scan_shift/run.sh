@@ -6,10 +6,10 @@ cd "$(dirname "$0")/../.."
 
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 variant=${FLOW_VARIANT:-base}
-database=${SCAN_DATABASE:-build/flow/$variant/db/3_3_repair.odb}
-listing=${SCAN_CHAINS:-build/flow/$variant/reports/scan_chains.txt}
+database=${SCAN_DATABASE:-${SRD_BUILD:-build/flow}/$variant/db/3_3_repair.odb}
+listing=${SCAN_CHAINS:-${SRD_BUILD:-build/flow}/$variant/reports/scan_chains.txt}
 library_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
-build=build/scan_shift
+build=$(dirname "${SRD_BUILD:-build/flow}")/scan_shift
 threads=4
 start=$(date +%s)
 

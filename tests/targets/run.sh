@@ -7,7 +7,7 @@ cd "$(dirname "$0")/../.." || exit 1
 variant=${FLOW_VARIANT:-base}
 stage=${STAGE:-6_final}
 threads=${NUM_CORES:-4}
-logs=build/flow/$variant/logs
+logs=${SRD_BUILD:-build/flow}/$variant/logs
 start=$(date +%s)
 passed=0
 failed=0

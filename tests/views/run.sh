@@ -5,8 +5,9 @@ set -uo pipefail
 cd "$(dirname "$0")/../.." || exit 1
 
 variant=${FLOW_VARIANT:-base}
-handoff=build/flow/$variant/handoff
-def=build/flow/$variant/6_final.def
+build_dir=${SRD_BUILD:-build/flow}
+handoff=$build_dir/$variant/handoff
+def=$build_dir/$variant/6_final.def
 checker=tests/views/check_views.py
 
 command -v python3 > /dev/null || { echo "views: python3 is missing"; exit 1; }
@@ -14,7 +15,7 @@ command -v python3 > /dev/null || { echo "views: python3 is missing"; exit 1; }
 # Check the hand-off folder as built
 if [ "${1:-}" != "--self-test" ]; then
   echo "checking the hand-off views in $handoff"
-  python3 "$checker" --handoff "$handoff" --def "$def"
+  python3 "$checker" --design "${SRD_DESIGN:-design.json}" --config "${SRD_CONFIG:-signoff/srd.toml}" --handoff "$handoff" --def "$def"
   exit $?
 fi
 
@@ -31,7 +32,7 @@ expect_failure() {
   local expected=$2
   shift 2
   echo "self-test $name"
-  if python3 "$checker" --handoff "$handoff" --def "$def" "$@" > "$scratch/$name.log" 2>&1; then
+  if python3 "$checker" --design "${SRD_DESIGN:-design.json}" --config "${SRD_CONFIG:-signoff/srd.toml}" --handoff "$handoff" --def "$def" "$@" > "$scratch/$name.log" 2>&1; then
     echo "FAIL  $name: the checker passed a damaged view"
     failed=$((failed + 1))
   elif grep -E '^  FAIL' "$scratch/$name.log" | grep -qF -- "$expected"; then
@@ -51,7 +52,7 @@ done
 
 # Check the undamaged views first, so that a refusal means the damage
 echo "self-test undamaged"
-if python3 "$checker" --handoff "$handoff" --def "$def" > "$scratch/undamaged.log" 2>&1; then
+if python3 "$checker" --design "${SRD_DESIGN:-design.json}" --config "${SRD_CONFIG:-signoff/srd.toml}" --handoff "$handoff" --def "$def" > "$scratch/undamaged.log" 2>&1; then
   echo "pass  undamaged: $(tail -n 1 "$scratch/undamaged.log")"
   passed=$((passed + 1))
 else

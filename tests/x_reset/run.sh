@@ -54,9 +54,11 @@ for tool in iverilog vvp timeout; do
   command -v "$tool" > /dev/null || stop "$tool is not on PATH"
 done
 
-folder=build/x_reset/sim_$mode
+# Each level (the Makefile's SRD_BUILD) simulates in a folder of its own
+base=$(dirname "${SRD_BUILD:-build/flow}")/x_reset
+folder=$base/sim_$mode
 if [ "$mode" = rtl ] && [ "$source" != rtl ]; then
-  folder=build/x_reset/sim_$(basename "$source")
+  folder=$base/sim_$(basename "$source")
 fi
 rm -rf "$folder"
 mkdir -p "$folder"
@@ -104,7 +106,12 @@ fi
   done
 } > "$folder/files.f"
 echo "compiling with $(iverilog -V 2>/dev/null | head -n 1)"
-if ! iverilog -g2012 -s x_reset_tb -c "$folder/files.f" -o "$folder/x_reset.vvp" > "$folder/compile.log" 2>&1; then
+# The RTL takes the level's lane count (SRD_LANES), as synthesis does
+defines=()
+if [ -n "${SRD_LANES:-}" ]; then
+  defines=(-DSRD_LANES="$SRD_LANES")
+fi
+if ! iverilog -g2012 "${defines[@]}" -s x_reset_tb -c "$folder/files.f" -o "$folder/x_reset.vvp" > "$folder/compile.log" 2>&1; then
   grep -v "sorry: constant selects in always_" "$folder/compile.log" | head -n 20
   stop "compilation, see $folder/compile.log"
 fi
