@@ -31,24 +31,21 @@ if {[file exists $spef]} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set rows {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isSequential]} {
+foreach pin [all_registers -clock_pins] {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match ICG* $master]} {
     continue
   }
-  foreach pin_name {CLK clk} {
-    set iterm [$inst findITerm $pin_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set name "[$inst getName]/$pin_name"
-    set pin [get_pins -quiet [string map {\\ \\\\} $name]]
-    if {$pin eq ""} {
-      continue
-    }
-    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    lappend rows [list $slew $name [$iterm getNet] [$master getName]]
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  set name [get_full_name $pin]
+  set cut [string last / $name]
+  # The database escapes the brackets of bus bits in its names
+  set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$cut - 1}]]]]
+  if {$inst eq "NULL"} {
+    error "no instance for the clock pin $name"
   }
+  set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+  lappend rows [list $slew $name [$iterm getNet] $master]
 }
 if {[llength $rows] == 0} {
   error "no clock pins were found"

@@ -82,6 +82,93 @@ clock_tree_synthesis \
   -repair_clock_nets
 step_check tree
 
+# Move registers far from their leaf buffer onto a nearer leaf of the same tree
+# The tree builder can leave registers on a leaf whose buffer stands far away.
+# On srd4's first tree (commit 3393005), one leaf of lane 0 spread its 30
+# registers over 110 um of half perimeter, and its farthest register had
+# 63.2 ps of slew at the typical corner (limit 60 ps) and the latest arrival
+# of the tree; moving 79 registers in all brought the worst to 45.9 ps. A leaf of the same tree
+# has the same gate above it, so a register moved to the nearest leaf of its
+# own tree keeps its clock and gating. Leaves take at most 32 registers. The
+# level's far_sink_limit (settings) sets the distance; srd leaves it at 0.
+proc move_far_sinks {max_distance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {round($max_distance * $dbu)}]
+  set trees {}
+  set loads {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> root]} {
+      continue
+    }
+    set driver ""
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr count
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set box [$driver getBBox]
+    dict lappend trees $root [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    dict set loads [$net getName] $count
+  }
+  set moved 0
+  set kept 0
+  dict for {root leaves} $trees {
+    foreach leaf $leaves {
+      lassign $leaf net x y
+      set far {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+          continue
+        }
+        set box [[$iterm getInst] getBBox]
+        set ix [expr {([$box xMin] + [$box xMax]) / 2}]
+        set iy [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {abs($ix - $x) + abs($iy - $y) > $limit} {
+          lappend far [list $iterm $ix $iy [expr {abs($ix - $x) + abs($iy - $y)}]]
+        }
+      }
+      foreach entry $far {
+        lassign $entry iterm ix iy distance
+        set best ""
+        set best_distance $distance
+        foreach other $leaves {
+          lassign $other other_net ox oy
+          set d [expr {abs($ix - $ox) + abs($iy - $oy)}]
+          if {$other_net ne $net && $d < $best_distance && [dict get $loads [$other_net getName]] < 32} {
+            set best $other_net
+            set best_distance $d
+          }
+        }
+        if {$best eq "" || $best_distance > $limit} {
+          incr kept
+          continue
+        }
+        $iterm disconnect
+        $iterm connect $best
+        dict incr loads [$best getName]
+        dict incr loads [$net getName] -1
+        incr moved
+      }
+    }
+  }
+  puts "Registers moved to a nearer leaf of their tree: $moved; left on a far leaf with no nearer one: $kept"
+}
+if {$far_sink_limit > 0} {
+  move_far_sinks $far_sink_limit
+  step_check far_sinks_moved
+}
+
 # Give a register left on a branch of the tree a buffer of its own
 # The tree builder can leave a register that it clustered alone on a branch net
 # between tree levels. On run R4, u_capture/beat_sample[7] hung on

@@ -76,11 +76,19 @@ set site_width 0.054
 # less moves the die by about 170 um2, and its outline is a goal of its
 # limits, so it is not computed afresh from each synthesis.
 set fixed_outline {}
+
+# Clock tree settings of the level
+# far_sink_limit: after the tree is built, a register more than this many um
+# from its leaf buffer moves to the nearest leaf of the same tree within it
+# (0 leaves the tree builder's leaves as they are). srd keeps 1.1's tree,
+# since the SoC is balanced to its insertion delay.
+set far_sink_limit 0
 switch $level {
   srd {}
   srd4 {
     # die width and height, then rows and sites of the core
     set fixed_outline {314.928 196.830 713 5752}
+    set far_sink_limit 30
   }
   default {
     error "unknown level $level"
