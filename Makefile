@@ -99,6 +99,9 @@ $(NETLIST): $(STAMPS)/synth.hash
 	$(ORFS) synth 2>&1 | tee $(LOGS)/synth.log
 	$(OPENROAD) -no_init -exit flow/scripts/synth_report.tcl 2>&1 | tee $(LOGS)/synth_report.log
 
+# Each stage's log ends with its peak resident memory
+PEAK_MEMORY := /usr/bin/time -f 'peak memory %M kB'
+
 # One OpenROAD stage: its name, its script, the database it starts from and
 # any other inputs (the constraints, for the stages that time the design)
 define stage
@@ -109,7 +112,7 @@ $(DB)/$(1).odb: $(STAMPS)/$(1).hash
 	@mkdir -p $(LOGS)
 	@echo "Running $(2)"
 	@start=$$$$(date +%s); \
-	$(OPENROAD) -no_init -exit flow/scripts/$(2).tcl 2>&1 | tee $(LOGS)/$(2).log; \
+	$(PEAK_MEMORY) $(OPENROAD) -no_init -exit flow/scripts/$(2).tcl 2>&1 | tee $(LOGS)/$(2).log; \
 	echo "$(2) took $$$$(( $$$$(date +%s) - start )) s"
 endef
 

@@ -5,7 +5,12 @@ source [file join [file dirname [info script]] settings.tcl]
 open_stage_corners 5_1_grt
 
 # Route with 12 threads
-# The count is fixed so that a rebuild routes exactly alike.
+# The count is fixed so that a rebuild routes exactly alike. The router's
+# memory follows how much of the design its first pass has routed, not the
+# thread count: on srd4's routing of commit 3393005 it held 14.7 GB at 10%
+# of that pass and 28.3 GB at 20% with 12 threads, 13.7 and 27.2 GB with 6,
+# and 40.1 GB at 90% with 12 (3.9 GB before the pass). So the count stays
+# at 12 for both levels, and a detailed route runs alone on the machine.
 set_thread_count 12
 
 # Route along the global routes
