@@ -55,3 +55,30 @@ S5        a length not a multiple of 72 samples   high      length in groups of 
 S6        the last 32 bits of a sector had no     medium    32 tail steps with zero branch       bench ``workload`` and ``short``           closed
           defined decision                                  metrics after the sector
 ========  ======================================  ========  ===================================  =========================================  =======
+
+Findings of the plan for release 1.2 (the four-lane derivative ``srd4``,
+with ``srd`` kept buildable) are below, each with the run or test that
+settles it. Runs are those of ``runs/README.rst``.
+
+========  ======================================  ========  ===================================  =========================================  =======
+Item      Failing case                            Severity  Fix                                  Test or run                                Status
+========  ======================================  ========  ===================================  =========================================  =======
+L1        the flow's synthesis did not read       high      ``SRD_LANES`` passed to synthesis    ``tests/levels/run.sh`` in CI: four        closed
+          ``SRD_LANES``, so ``srd_pkg`` fell                by level (``VERILOG_DEFINES``), and  ``gen_lane`` instances in srd4's
+          back to three lanes in a four-lane                the level and lane count in every    synthesis report, three in srd's, from
+          build                                             stage hash                           one checkout; refuses swapped counts
+L2        the outline computed from each          medium    srd4's die and core given as         floorplan stage (rule and given            open
+          synthesis moves by a row (about                   numbers (713 rows of 5752 sites),    outline equal); sign-off goal
+          170 um2), against a locked goal                   checked against the rule's result    ``die_area_um2`` of R16, not yet read
+L3        a release run reads the committed       medium    record run of commit A, release      R16 (``--record`` of srd4, commit          open
+          record, so the record and the                     runs of commit B, which adds the     654a13e); release runs of commit B
+          release cannot be one commit                      record rows                          not yet run
+L4        srd's clock figures could move with     medium    srd rebuilt with the final flow and  srd's record and release runs of           open
+          the flow's changes, and the SoC is                its clock figures, views and         1.2 not yet run; srd's tree settings
+          balanced to srd's insertion delay                 abstract compared with 1.1's         unchanged (``far_sink_limit`` 0)
+L5        two runs of one commit gave two         medium    mirroring in a fresh session after   ``runs/repeat.rst``: placement             open
+          final databases (mirroring ties                   placement repair and the tree        repair and tree stage repeat from
+          ordered by memory addresses)                      stage                                one placed design; the final
+                                                                                                 databases of a record and a release
+                                                                                                 run not yet compared
+========  ======================================  ========  ===================================  =========================================  =======
