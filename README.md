@@ -229,6 +229,13 @@ pytest.
 | `make rc-fit` | fits wire resistance and capacitance per layer to the final DEF and SPEF |
 | `make x-reset` | the four-state reset check in Icarus on the RTL |
 | `make scan-shift` | shifts a pattern through all 16 chains of the placed netlist |
+| `make bump-sources` | derives the drop analysis's feed points from the level's bump array and power grid, and checks that the level's configuration holds them |
+| `LEVEL=srd4` on any target | builds the four-lane derivative: configuration `signoff/srd4.toml`, design file `designs/srd4.json`, build folder `build/srd4/flow/VARIANT/`, sign-off folder `build/signoff/srd4`; without it `LEVEL=srd`, the product, in `build/flow/VARIANT/` |
+
+`STAGE=4_1_cts openroad -no_init -exit flow/scripts/clock_slew.tcl` lists
+the worst clock-pin slews of a stage at the typical corner (add
+`SRD_LEVEL=srd4 SRD_BUILD=build/srd4/flow` for srd4), and `SRD_STEP_DIR=DIR`
+makes a stage write its database after each step, to compare two runs.
 
 `make ci` runs the flow through placement beside the benches, and then the
 report, the three checks and the early sign-off on the placed design side by
