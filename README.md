@@ -25,6 +25,7 @@ A release is named by its commit. The repository holds no tags.
 |---|---|---|---|
 | 1.0 | fba9837 | R9 (`--record`, of 5bfbfed), R10 (`--release`) | the first signed-off design |
 | 1.1 | f555b68 | R14 (`--record`, of fac730c), R15 (`--release`); earlier candidates R12 (`--record` of d9f592c, SIGNOFF PASS) and R13 (`--release` of 27fc425, SIGNOFF FAIL, two opens) | the flow alone, with the RTL, pins, abstract and testbench of 1.0: a fanout bound at placement repair, scan chains reordered by clock leaf after the tree, hold repaired by class of path, a last setup repair at global route, an ECO that judges hold as the sign-off does (repairing below 6.5 ps), repairs setup below 10 ps and routes only the changed nets with the other wires kept, and the hold buffers counted by class |
+| 1.2 | not yet released | R16 (`--record` of `srd4`, commit 654a13e); `srd`'s record run and both release runs not yet run | the four-lane derivative `srd4` (`make LEVEL=srd4`) beside `srd`, from the RTL of fba9837; mirroring in a fresh session, so that placement repair and the tree repeat exactly; `srd4`'s tree moves registers far from their leaf |
 
 ## Status
 
@@ -103,12 +104,30 @@ What the sign-off does not judge, or only estimates, as it says itself:
 
 Open points:
 
-- The flow does not repeat exactly: the tree stage's `optimize_mirroring`
-  decides a few ties differently from run to run (R12 to R15 mirrored
-  29,994, 29,993, 29,992 and 29,994 cells from one placed database), and
-  the routed setup then reads either +14.03 or +4.10 ps
-  (`runs/route_r12.rst`). The ECO closes both, but a release run does not
-  rebuild its record run's database byte for byte, as R10 did R9's.
+- Release 1.2 is not finished. srd4's record run R16 (commit 654a13e) is
+  the only run of it so far; srd's record run of 1.2's flow, commit B with
+  the record rows, and the release runs of srd4 and srd from commit B are
+  to come. srd's clock figures, views and abstract after 1.2's flow have
+  not yet been compared with 1.1's.
+- srd4's lanes are placed by the global placer as srd's are, and lane 0
+  is split between the west and the east end of the lane band; no fence
+  holds the fourth lane along the data flow (`runs/srd4_floorplan.rst`).
+- srd4's clock tree: the tree stage estimates `clk_ch`'s latest arrival at
+  356.8 ps at SS; whether the routed tree keeps inside 350 ps with room is
+  read from R16 (`runs/tree_srd4.rst`).
+- The detailed router's peak is about 45 GB on srd4 (R16) of the
+  machine's 47 GB; what holds the memory is not known, and only one route
+  can run at a time.
+- DRC windows on srd4's layout have not been drawn.
+
+- Release 1.1's flow does not repeat exactly: its tree stage's
+  `optimize_mirroring` decided ties differently from run to run (R12 to
+  R15 mirrored 29,994, 29,993, 29,992 and 29,994 cells from one placed
+  database), and the routed setup then read either +14.03 or +4.10 ps
+  (`runs/route_r12.rst`). The ECO closed both. 1.2's flow mirrors in a
+  fresh session, and placement repair and the tree now repeat
+  (`runs/repeat.rst`); that the whole run repeats is shown only once a
+  record and a release run of 1.2 give the same final database.
 - The global-route estimate does not predict routed setup to better than
   about 10 ps on lane 0's branch-metric paths; the ECO's setup repair is
   what keeps the 10 ps target in half of the runs.
@@ -134,6 +153,40 @@ Open points:
   and the west and north-west edge, so later seeds add 4 to 9 windows each
   (`runs/drc_windows.rst`). On release 1.0's layout 232 windows were drawn,
   with no judged marker.
+
+**Release 1.2** is in progress: the four-lane derivative `srd4`, built
+by `make LEVEL=srd4` from the same checkout, flow and RTL (fba9837's, at
+`SRD_LANES` = 4), beside the product `srd`, which stays as released in
+1.1 until it is rebuilt with 1.2's flow. What is done:
+
+- Both levels build side by side: `srd4` has its own configuration
+  (`signoff/srd4.toml` over the locked `signoff/srd4.limits.toml`), design
+  file (`designs/srd4.json`), build folder (`build/srd4/flow`) and
+  sign-off folder. The lane count reaches synthesis, the sign-off's design
+  and bench, and every stage hash; CI checks that srd4's synthesis report
+  shows four `gen_lane` instances and srd's three (`tests/levels/run.sh`),
+  and runs srd4's bench at four lanes (pass cycles 9,321, margin 95,
+  against 9,416).
+- The flow repeats: placement repair and the tree stage mirrored different
+  cells from run to run, because `optimize_mirroring` orders nets by their
+  memory addresses; it now runs in a fresh session, and two runs write
+  equal databases (`runs/repeat.rst`). srd4's record run R16 rebuilt the
+  placed and tree databases of the exploratory build in another checkout
+  byte for byte.
+- srd4's outline is given (die 314.928 x 196.830 um, 61,987.3 um2), equal
+  to what the floorplan rule gives for its synthesis. Its floorplan was
+  judged at global route against srd on the same flow
+  (`runs/srd4_floorplan.rst`): no overflow, setup and hold after the
+  stage's repair within 0.5 ps of srd's.
+- srd4's tree moves registers that lie far from their leaf buffer to a
+  nearer leaf of their own tree; the worst clock slew at the tree stage
+  fell from 63.2 to 45.9 ps (`runs/tree_srd4.rst`). srd's tree settings are
+  unchanged.
+- The detailed router's memory follows how much of the first pass is
+  routed, not the thread count (`flow/scripts/route.tcl`); every stage's
+  log ends with its peak memory.
+
+What is open for 1.2 is listed under open points below.
 
 **RTL freeze.** The RTL was frozen at commit f10db26. Two changes have
 been made since, each with its reason from the sign-off's rtl check:
