@@ -49,7 +49,9 @@ def read_text(path):
 def top_ports(design_file):
     design = json.loads(read_text(design_file))
     top = design["top"]
-    root = Path(design_file).parent
+    # The design file's paths count from the project's root, as the
+    # sign-off reads them, wherever the design file lies
+    root = Path(__file__).resolve().parents[2]
     for name in design["files"]:
         text = read_text(root / name)
         match = re.search(rf"^\s*module\s+{top}\b(.*?)\);", text, re.S | re.M)

@@ -1,0 +1,101 @@
+Record run R16 of srd4
+======================
+
+R16 is ``make signoff LEVEL=srd4 SIGNOFF_CORES=12
+SIGNOFF_FLAGS=--record`` in a fresh clone of commit 654a13e with
+``build/`` empty, started at 22:11 and run without a stop. It is the first
+whole build of srd4, the RTL of fba9837 at four lanes.
+
+Repeatability
+-------------
+
+R16's ``3_3_repair.odb`` (34d425122de3) equals the placed design that the
+exploratory build of the same flow wrote in another checkout, and its
+``4_1_cts.odb`` (6e01a7074b0e) equals the tree that trial T2 of
+``tree_srd4.rst`` wrote there. Its stages after the tree have not been run
+a second time; the release run will compare the final database.
+
+Stages
+------
+
+Each stage's time is from ``make``, its peak resident memory from GNU
+time at the end of its log. The machine has 15 cores and 47 GB.
+
+==========  ========  ===========
+Stage       Time      Peak memory
+==========  ========  ===========
+synthesis   not       not logged
+            timed
+scan to     48 s      0.7 GB
+power
+place       261 s     1.8 GB
+stitch      25 s      0.6 GB
+repair      96 s      1.2 GB
+tree        312 s     2.6 GB
+global      2,448 s   4.1 GB
+route
+detailed    3,009 s   43.9 GB
+route
+ECO         1,881 s   46.5 GB
+fill        21 s      1.7 GB
+final       208 s     4.1 GB
+==========  ========  ===========
+
+Global route's steps took 390 s (route), 1,071 s (slew repair), 70 s
+(setup repair), 370 s (hold repair), 382 s (second slew repair), 80 s
+(last setup repair) and 19 s (antennas).
+
+The detailed router reported a peak of 44,959 MB (first pass 42,187 MB),
+and its five passes ended with 0 violations in 45 minutes. The ECO's
+router went higher: the machine's memory was full, and 159 MB went to a
+16 GB swap file that had been added to the machine by hand during the
+route, outside the project. Without it the run would have depended on
+the kernel's reclaim alone; srd4's route does not fit with room (README,
+open points).
+
+Figures along the flow
+----------------------
+
+==================  =========  ========  =====================================
+Stage               Setup      Hold      Other
+                    (ps)       (ps)
+==================  =========  ========  =====================================
+tree                +8.84      +13.34    36,184 cells mirrored; 33,887 at
+                                         placement repair
+global route        +10.15     +8.79     before repair -65.76 / -11.05 ps;
+                                         1,019,878 um, 18.14%, no overflow
+detailed route      +19.91     -3.70     extracted; 0 markers
+ECO                 +19.91     +7.02     148 cells new, resized or moved (hold
+                                         buffers), 0 Vt swaps, 295 nets, 59
+                                         wires dropped away from access
+                                         points, routed to 0 markers
+==================  =========  ========  =====================================
+
+Hold buffers of the final design (``make hold-buffers``): 3,848, of which
+3,327 from the tree stage, 373 from global route and 148 from the ECO;
+by class 1,634 SRAM pin, 190 port, 1 fabric clock, 999 functional
+``clk_ch`` and 1,024 scan hop (srd's R15: 2,718).
+
+The project's own checks
+------------------------
+
+Three of the own checks failed:
+
+- ``clk_ch``'s insertion delay at SS is 355.6 ps (limit 350 ps); at FF
+  263.6 ps. Skew is 65.3 ps at SS and 69.3 ps at FF (limit 80 ps). The
+  routed tree has a lower mean than the tree stage estimated (315.9 ps
+  against 332.8 ps) and a wider spread (290.3 to 355.6 ps against 315.6
+  to 356.8 ps); ``tree_srd4.rst`` had expected about 346 ps.
+- Hold in func mode at the fast corner alone is +3.26 ps
+  (``u_llr_out/g_fifo[2].fifo_entry[73]``), against the 5 ps target,
+  where the ECO read +7.02 ps after its repair; shift mode passed.
+- The view check stopped on ``designs/rtl/srd_pkg.sv``: it took the
+  design file's paths from the design file's own folder, where the
+  sign-off takes them from the project's root. The checker now counts
+  from the root (commit after R16); run by hand on R16's hand-off views
+  it passed 28 of 28, and its self-test refused all 6 damaged copies.
+
+Scan shift (16 of 16 chains), the four-state reset check on the final
+netlist (18 of 18), the fast corner's clock report, utilization and Vt,
+shift-mode hold and the hold-buffer count passed. The abstract is 314.928
+x 196.830 um.
