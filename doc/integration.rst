@@ -337,3 +337,38 @@ left corner of the block. The drop inside the block adds to that of the
 package and of the SoC's own grid, so plan the SoC's budget with both. If
 your array is coarser, rerun the drop analysis with your own bumps, because
 the drop grows with the area that each bump feeds.
+
+The four-lane derivative srd4
+-----------------------------
+
+``srd4`` is the same RTL at four lanes, for a drive that needs a full-sector
+pass within about one sector time: at four lanes a pass ends within 9,416
+cycles (8.56 us at 909 ps), against 12,488 cycles at ``srd``'s three.
+Everything above this section is ``srd``'s. An SoC takes either ``srd``'s
+views or ``srd4``'s, each from its own hand-off folder
+(``build/flow/VARIANT/handoff`` for ``srd``, ``build/srd4/flow/VARIANT/handoff``
+for ``srd4``, written by ``make views`` and ``make views LEVEL=srd4``). The
+cell is named ``srd`` in both, so the two cannot stand in one SoC, and its
+ID register reads the lane count (4).
+
+Ports, edges, pin layers, clocks, resets, scan and the port budgets are
+``srd``'s, and so is everything in the sections above that does not give a
+figure. The die is 314.928 x 196.830 um (61,987.3 um2) against ``srd``'s
+297.216 x 185.760 um, so the pins stand at other positions along the same
+edges: read them from ``srd4``'s abstract.
+
+The static drop of ``srd4`` is analysed with ``srd``'s bump array centred
+on ``srd4``'s die:
+
+=====  ======================================  ========================
+Net    Bump columns, x (um)                    Bump rows, y (um)
+=====  ======================================  ========================
+VDD    20, 70, 120, 170, 220, 270              23.4, 73.4, 123.4, 173.4
+VSS    45, 95, 145, 195, 245, 295              48.4, 98.4, 148.4
+=====  ======================================  ========================
+
+``srd4`` is not yet released. Its first whole build, the record run R16,
+missed the specification's clock insertion delay: ``clk_ch`` reaches its
+latest sink 355.6 ps after the port at SS (limit 350 ps), with 65.3 ps of
+skew at SS and 69.3 ps at FF (limit 80 ps), and 263.6 ps at FF. Do not
+balance an SoC to these figures; the release will give its own.

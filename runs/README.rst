@@ -137,6 +137,10 @@ R15                 global route     +13.26  0       +13.05  0
 R15                 detailed route   +4.10   0       +7.09           0
 R15                 ECO, final       +14.06  0       +7.09   0      0         89,066      12,403
 R15                 sign-off         +14.06  0       +7.09   0      0         89,066      12,403
+R16    654a13e      tree             +8.84   0       +13.34
+R16    (srd4)       global route     +10.15  0       +8.79   0
+R16                 detailed route   +19.91  0       -3.70           0
+R16                 ECO, final       +19.91  0       +7.02   0      0
 =====  ===========  ===============  ======  ======  ======  =====  ========  ==========  =========
 
 Figures at the tree and global route are on estimated wires, those after
@@ -148,7 +152,11 @@ the ECO trials T1 and T2 on R6's and R7's routed databases,
 the wire estimates against extraction and trial T1 (R10's placement with
 1.1's tree and global route, the fitted layers included), ``route_r11.rst``
 R11 and the three starts of it that were stopped, ``route_r12.rst`` R12,
-``release_r13.rst`` R13, ``route_r14.rst`` R14, ``release_r15.rst`` R15, ``place_fences.rst``
+``release_r13.rst`` R13, ``route_r14.rst`` R14, ``release_r15.rst`` R15,
+``record_r16.rst`` R16 (srd4's record run; its own checks failed on
+``clk_ch`` insertion and func hold), ``repeat.rst`` the repeatability of
+placement repair and the tree, ``tree_srd4.rst`` srd4's tree trials T0 to
+T5, ``srd4_floorplan.rst`` srd4's floorplan at global route, ``place_fences.rst``
 trial L1, ``slew_fanout.rst`` the fanout bound and ``eco_kept_wires.rst``
 the kept-wire ECO trial, and
 ``clock_tree.rst`` the change of the tree between R1 and R2. R7 is ``make
