@@ -99,3 +99,18 @@ Scan shift (16 of 16 chains), the four-state reset check on the final
 netlist (18 of 18), the fast corner's clock report, utilization and Vt,
 shift-mode hold and the hold-buffer count passed. The abstract is 314.928
 x 196.830 um.
+
+Sign-off
+--------
+
+The sign-off had not ended when this record was written (01:31, 200
+minutes after the start); the groups that had ended were: N/A frozen; N/A rebuilt; PASS lock; PASS size; PASS structure; PASS design; PASS bench; N/A antenna; PASS coverage; PASS equiv; PASS rtl; PASS mutants; PASS grid; PASS gatesim; PASS placement; PASS crossings; PASS lvs; PASS drc; PASS macros; PASS electrical; PASS parasitics; PASS slack; PASS corners; PASS power; PASS exceptions; PASS constrained; FAIL clocks; PASS sdc;
+
+The clocks group failed: clock-pin slew at the typical corner reached
+61.953 ps (limit 60 ps) at ``gen_lane[0].u_lane/u_scale/input_sample[2]``,
+2 of 16,151 pins over, in both modes. These are registers of lane 0's
+``u_scale`` at the far end of the lane-0 leaf that the tree stage already
+read at 54 ps (``tree_srd4.rst``, T0), among the 17 registers that the
+far-register move left on a far leaf because no leaf of their tree lay
+within 30 um. R16 is therefore not a record that a release can rest on,
+and its record rows were not committed.

@@ -25,7 +25,7 @@ A release is named by its commit. The repository holds no tags.
 |---|---|---|---|
 | 1.0 | fba9837 | R9 (`--record`, of 5bfbfed), R10 (`--release`) | the first signed-off design |
 | 1.1 | f555b68 | R14 (`--record`, of fac730c), R15 (`--release`); earlier candidates R12 (`--record` of d9f592c, SIGNOFF PASS) and R13 (`--release` of 27fc425, SIGNOFF FAIL, two opens) | the flow alone, with the RTL, pins, abstract and testbench of 1.0: a fanout bound at placement repair, scan chains reordered by clock leaf after the tree, hold repaired by class of path, a last setup repair at global route, an ECO that judges hold as the sign-off does (repairing below 6.5 ps), repairs setup below 10 ps and routes only the changed nets with the other wires kept, and the hold buffers counted by class |
-| 1.2 | not yet released | R16 (`--record` of `srd4`, commit 654a13e: own checks failed on `clk_ch` insertion, func hold and a view-check bug); `srd`'s record run and both release runs not yet run | the four-lane derivative `srd4` (`make LEVEL=srd4`) beside `srd`, from the RTL of fba9837; mirroring in a fresh session, so that placement repair and the tree repeat exactly; `srd4`'s tree moves registers far from their leaf |
+| 1.2 | not yet released | R16 (`--record` of `srd4`, commit 654a13e: the sign-off's clock slew failed, and own checks on `clk_ch` insertion, func hold and a view-check bug); `srd`'s record run and both release runs not yet run | the four-lane derivative `srd4` (`make LEVEL=srd4`) beside `srd`, from the RTL of fba9837; mirroring in a fresh session, so that placement repair and the tree repeat exactly; `srd4`'s tree moves registers far from their leaf |
 
 ## Status
 
@@ -112,8 +112,10 @@ Open points:
 - srd4's lanes are placed by the global placer as srd's are, and lane 0
   is split between the west and the east end of the lane band; no fence
   holds the fourth lane along the data flow (`runs/srd4_floorplan.rst`).
-- srd4's record run R16 (`runs/record_r16.rst`) failed three of the
-  project's own checks. `clk_ch`'s insertion delay at SS is 355.6 ps
+- srd4's record run R16 (`runs/record_r16.rst`) failed the sign-off's
+  clocks group (clock-pin slew 61.953 ps at the typical corner at two
+  registers of lane 0's `u_scale`, limit 60 ps; the sign-off had not ended
+  when this was written) and three of the project's own checks. `clk_ch`'s insertion delay at SS is 355.6 ps
   against the 350 ps limit (skew 65.3 ps SS, 69.3 ps FF, within 80 ps):
   the routed tree's spread is wider than the tree stage estimated
   (`runs/tree_srd4.rst` expected about 346 ps), so srd4's tree needs
