@@ -132,7 +132,31 @@ $(eval $(call stage,5_2_route,route,$(DB)/5_1_grt.odb))
 # the stage's hash holds the setting, so the stage is redone when it changes.
 ECO_SKIP ?= 0
 export ECO_SKIP
-$(eval $(call stage,5_3_eco,eco,$(DB)/5_2_route.odb,constraints/srd.sdc constraints/srd_shift.sdc flow/scripts/wire_access.tcl flow/scripts/hold_margin.tcl,ECO_SKIP=$(ECO_SKIP)))
+# The ECO runs in rounds, each in a session of its own (flow/scripts/eco.tcl):
+# a round that changed the design is followed by one that judges its
+# extraction, up to three. The first round's log is eco.log, later ones
+# eco_2.log and eco_3.log. A round whose log does not end with its verdict
+# stops the stage.
+$(STAMPS)/5_3_eco.hash: $(DB)/5_2_route.odb FORCE
+	$(call hash_inputs,5_3_eco,$(DB)/5_2_route.odb flow/scripts/eco.tcl $(SCRIPT_COMMON) constraints/srd.sdc constraints/srd_shift.sdc flow/scripts/wire_access.tcl flow/scripts/hold_margin.tcl,ECO_SKIP=$(ECO_SKIP))
+
+$(DB)/5_3_eco.odb: $(STAMPS)/5_3_eco.hash
+	@mkdir -p $(LOGS)
+	@echo "Running eco"
+	@start=$$(date +%s); \
+	rm -f $(DB)/5_3_eco.odb $(DB)/5_3_eco.spef; \
+	for round in 1 2 3; do \
+	  log=$(LOGS)/eco.log; \
+	  if [ $$round -gt 1 ]; then log=$(LOGS)/eco_$$round.log; fi; \
+	  ECO_ROUND=$$round $(PEAK_MEMORY) $(OPENROAD) -no_init -exit flow/scripts/eco.tcl 2>&1 | tee $$log; \
+	  verdict=$$(grep -E '^ECO round [0-9]+: (changed the design|unchanged)$$' $$log | tail -n 1); \
+	  case "$$verdict" in \
+	    *unchanged) break ;; \
+	    *"changed the design") ;; \
+	    *) echo "ECO round $$round ended without its verdict"; rm -f $(DB)/5_3_eco.odb; exit 1 ;; \
+	  esac; \
+	done; \
+	echo "eco took $$(( $$(date +%s) - start )) s"
 $(eval $(call stage,5_4_fill,fill,$(DB)/5_3_eco.odb))
 $(eval $(call stage,6_final,final,$(DB)/5_4_fill.odb,constraints/srd.sdc))
 

@@ -94,13 +94,14 @@ rename ::report_set_driving_cell ::set_driving_cell
 set_propagated_clock [all_clocks]
 
 # Read the stage's parasitics, or estimate them
-# The estimate takes the clock wires on M5, as the clock tree stage does.
+# The estimate takes the clock wires on the level's clock layer, as the clock
+# tree stage does.
 set spef [file join $build_dir $variant $stage.spef]
 if {[file exists $spef]} {
   read_spef $spef
   record "parasitics   extracted, $spef"
 } else {
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -layer $::clock_wire_layer
   estimate_parasitics -placement
   record "parasitics   estimated from placement, no $spef"
 }

@@ -3,7 +3,8 @@
 # lists the worst pins of a stage with the net that drives them, its driver,
 # its load count and the half perimeter of its pins, so that a tree can be
 # judged before routing. The final stage reads its extracted wires; earlier
-# stages estimate them, clock wires on M5 as the tree stage does.
+# stages estimate them, clock wires on the level's clock layer as the tree
+# stage does.
 #
 #   STAGE=4_1_cts openroad -no_init -exit flow/scripts/clock_slew.tcl
 
@@ -23,9 +24,9 @@ if {[file exists $spef]} {
   read_spef $spef
   set wires "extracted ($spef)"
 } else {
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -layer $::clock_wire_layer
   estimate_parasitics -placement
-  set wires "estimated from the placement, clock wires on M5"
+  set wires "estimated from the placement, clock wires on $::clock_wire_layer"
 }
 
 set block [ord::get_db_block]

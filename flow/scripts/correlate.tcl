@@ -66,7 +66,7 @@ foreach pin $clock_pins {
 close $out
 
 # Estimate from placement, as the tree stage does
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $::clock_wire_layer
 estimate_parasitics -placement
 dump placement
 

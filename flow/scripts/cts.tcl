@@ -4,10 +4,12 @@ source [file join [file dirname [info script]] settings.tcl]
 open_stage_corners 3_3_repair
 set block [ord::get_db_block]
 
-# Clock wires on M5
-# The platform estimates clock wires at 51 ohm/um; the tree is routed on M4 to
-# M7, and M5 has about 19.
-set_wire_rc -clock -layer M5
+# Clock wires on the level's clock layer
+# The platform estimates clock wires at 51 ohm/um. The trunks above the leaves
+# are routed on the level's clock layers (settings): srd's on M4 to M7,
+# estimated as M5 (about 19 ohm/um), srd4's on M6 and M7, estimated as M6
+# (about 12).
+set_wire_rc -clock -layer $::clock_wire_layer
 
 # Take the SRAM clock pins off the tree builder's nets
 # The tree builder puts macros on a tree of their own, whose arrivals differ
@@ -29,8 +31,10 @@ step_check sram_pins_off
 # clk_ch enters on the west edge, and the H-tree reached the capture registers
 # there through long wires, 60 ps after the rest. Behind a buffer of their own
 # they form a subtree that the tree builder balances against the others.
+# The subtree takes the registers west of the level's west_subtree_limit
+# (settings).
 set dbu [$block getDbUnitsPerMicron]
-set west_limit [expr {80 * $dbu}]
+set west_limit [expr {round($west_subtree_limit * $dbu)}]
 set channel_clock [$block findNet clk_ch]
 set west_pins {}
 foreach iterm [$channel_clock getITerms] {
@@ -119,6 +123,7 @@ proc move_far_sinks {max_distance} {
   }
   set moved 0
   set kept 0
+  set left {}
   dict for {root leaves} $trees {
     foreach leaf $leaves {
       lassign $leaf net x y
@@ -151,6 +156,7 @@ proc move_far_sinks {max_distance} {
           }
         }
         if {$best eq "" || $best_distance > $limit} {
+          dict lappend left [$net getName] [list $iterm $ix $iy]
           incr kept
           continue
         }
@@ -163,6 +169,61 @@ proc move_far_sinks {max_distance} {
     }
   }
   puts "Registers moved to a nearer leaf of their tree: $moved; left on a far leaf with no nearer one: $kept"
+
+  # Give the registers that no leaf of their tree reaches a leaf of their own
+  # On run R16 (srd4), 17 registers stayed on a far leaf, and two of lane 0's
+  # u_scale registers, 20 ps of wire behind their leaf at SS, read 61.95 ps
+  # of clock slew at the typical corner (limit 60 ps) after routing. Those of
+  # one leaf that lie within the distance of each other share a new buffer of
+  # the leaf's master, placed among them and driven from the leaf's own input
+  # net, so they keep their gate and their level in the tree.
+  set added 0
+  dict for {name entries} $left {
+    set net [$block findNet $name]
+    set leaf ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set leaf [$iterm getInst]
+      }
+    }
+    set input [[$leaf findITerm A] getNet]
+    while {[llength $entries] > 0} {
+      lassign [lindex $entries 0] seed sx sy
+      set group {}
+      set rest {}
+      foreach entry $entries {
+        lassign $entry iterm ix iy
+        if {abs($ix - $sx) + abs($iy - $sy) <= $limit} {
+          lappend group $entry
+        } else {
+          lappend rest $entry
+        }
+      }
+      set entries $rest
+      set sum_x 0
+      set sum_y 0
+      foreach entry $group {
+        lassign $entry iterm ix iy
+        incr sum_x $ix
+        incr sum_y $iy
+      }
+      set buffer [odb::dbInst_create $block [$leaf getMaster] clock_far_leaf_$added]
+      set far_net [odb::dbNet_create $block clock_far_$added]
+      $far_net setSigType CLOCK
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $far_net
+      foreach entry $group {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $far_net
+      }
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      puts "Leaf buffer [$buffer getName] for [llength $group] register(s) of [$net getName], beside [$leaf getName]"
+      incr added
+    }
+  }
+  puts "Leaf buffers added for registers left on a far leaf: $added"
 }
 if {$far_sink_limit > 0} {
   move_far_sinks $far_sink_limit
@@ -441,7 +502,7 @@ step_check hop_buffers_removed
 # arrival at each corner (a reference pin), as the sign-off reads them.
 set ::clock_tree_built 1
 read_flow_constraints
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $::clock_wire_layer
 set_propagated_clock [all_clocks]
 
 # Legalize the tree buffers

@@ -3,7 +3,34 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] wire_access.tcl]
-open_stage_corners 5_2_route
+
+# Rounds
+# The Makefile runs this script up to three times (ECO_ROUND 1 to 3), each in
+# a session of its own. Round 1 starts from the routed database and the route
+# stage's extraction; a later round starts from the previous round's database
+# and its own extraction, and runs only when the previous round changed the
+# design. While repairing, the resizer times the nets that it changes on
+# estimated wires: on run R16 (srd4) the ECO read its fast-corner hold as
+# +7.02 ps after the repair, where the extracted result read +3.26 ps at the
+# fast corner alone, on a path that the repair had not changed. A hold buffer
+# on another load of the path's launching register, estimated at 6.22 fF of
+# load on the register's output where the extraction gave 4.78 fF, had
+# delayed it by 3.5 ps in the repair's view only. Each round therefore ends
+# by extracting its result, and the next round judges that extraction.
+set eco_round 1
+if {[info exists ::env(ECO_ROUND)]} {
+  set eco_round $::env(ECO_ROUND)
+}
+if {$eco_round == 1} {
+  set eco_input 5_2_route
+  set eco_markers [file join $report_dir route_drc.rpt]
+} else {
+  set eco_input 5_3_eco
+  set eco_markers [file join $report_dir eco_drc.rpt]
+}
+set eco_spef [file join $stage_dir $eco_input.spef]
+puts "ECO round $eco_round, from $eco_input"
+open_stage_corners $eco_input
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -12,11 +39,11 @@ set block [ord::get_db_block]
 set_thread_count 12
 
 # Read the routed wires at both corners
-# The route stage extracted them after writing its database, because
-# extraction drops the router's patches. The kit has one set of extraction
-# rules, so both corners read the same SPEF.
-read_spef -corner slow [file join $stage_dir 5_2_route.spef]
-read_spef -corner fast [file join $stage_dir 5_2_route.spef]
+# The route stage (or the previous round) extracted them after writing its
+# database, because extraction drops the router's patches. The kit has one
+# set of extraction rules, so both corners read the same SPEF.
+read_spef -corner slow $eco_spef
+read_spef -corner fast $eco_spef
 
 # Hold target
 # The SoC times two copies flat from its own tree, where a block's inner hold
@@ -58,18 +85,18 @@ set setup_repair_margin 12.0
 # still aims 2 ps above the target in this session.
 proc signoff_hold {} {
   set script [file join $::project_dir flow scripts hold_margin.tcl]
-  set spef [file join $::stage_dir 5_2_route.spef]
+  set spef $::eco_spef
   set commands {}
   foreach mode {func shift} {
-    set report [file join $::report_dir eco_hold_$mode.txt]
+    set report [file join $::report_dir eco_hold_${mode}_$::eco_round.txt]
     file delete -force $report
-    lappend commands "env STAGE=5_2_route MODE=$mode HOLD_SPEF=$spef HOLD_REPORT=$report\
-      [info nameofexecutable] -no_init -exit $script > [file join $::report_dir eco_hold_$mode.log] 2>&1 &"
+    lappend commands "env STAGE=$::eco_input MODE=$mode HOLD_SPEF=$spef HOLD_REPORT=$report\
+      [info nameofexecutable] -no_init -exit $script > [file join $::report_dir eco_hold_${mode}_$::eco_round.log] 2>&1 &"
   }
   exec sh -c "[join $commands "\n"]\nwait"
   set worst {}
   foreach mode {func shift} {
-    set report [file join $::report_dir eco_hold_$mode.txt]
+    set report [file join $::report_dir eco_hold_${mode}_$::eco_round.txt]
     if {![file exists $report]} {
       error "the hold reading $report was not written"
     }
@@ -168,7 +195,7 @@ proc marker_nets {file} {
   close $channel
   return [list $markers [dict keys $names]]
 }
-lassign [marker_nets [file join $report_dir route_drc.rpt]] markers marker_names
+lassign [marker_nets $eco_markers] markers marker_names
 puts "Router markers after detailed route: $markers, on [llength $marker_names] nets"
 
 # Load pins that miss the slew limit, from the checker's report
@@ -417,3 +444,14 @@ if {$route} {
 }
 
 save_stage 5_3_eco
+
+# End the round
+# The Makefile reads the last line: a round that changed the design is
+# followed by another, which judges this round's extraction.
+if {$route} {
+  extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+  write_spef [file join $stage_dir 5_3_eco.spef]
+  puts "ECO round $eco_round: changed the design"
+} else {
+  puts "ECO round $eco_round: unchanged"
+}

@@ -83,12 +83,33 @@ set fixed_outline {}
 # (0 leaves the tree builder's leaves as they are). srd keeps 1.1's tree,
 # since the SoC is balanced to its insertion delay.
 set far_sink_limit 0
+# west_subtree_limit: registers west of this x (um) form the west subtree
+# behind clock_west_buffer. srd's 80 um takes the column of registers between
+# the first two sample banks (the second starts at x = 82.9 um). srd4's second
+# sample bank starts at x = 89.0 um, so that column stood at x = 82 to 83 um,
+# past 80: the register tree's taps nearest to it lay east of the second
+# sample and map banks, 60 to 76 um away, and run R16's latest clock pins
+# (355.6 ps at SS against the 350 ps limit) were these registers. srd4's
+# limit is the bank's west edge.
+set west_subtree_limit 80
+# clock_layers: the layers of the clock nets above the leaves (the leaf nets
+# take the signal layers); clock_wire_layer: the layer whose resistance and
+# capacitance the tree builder and the estimates give those nets. srd keeps
+# M4 to M7, estimated as M5 (19 ohm/um). srd4's trunks run farther: on run
+# R16's global route the trunks took M4 and M5, and the same tree routed
+# globally on M6 and M7 (12 ohm/um) read a mean clock arrival 26 ps earlier
+# at SS (runs/tree_srd4.rst).
+set clock_layers M4-M7
+set clock_wire_layer M5
 switch $level {
   srd {}
   srd4 {
     # die width and height, then rows and sites of the core
     set fixed_outline {314.928 196.830 713 5752}
     set far_sink_limit 30
+    set west_subtree_limit 89
+    set clock_layers M6-M7
+    set clock_wire_layer M6
   }
   default {
     error "unknown level $level"
@@ -99,7 +120,6 @@ switch $level {
 # Signals may use M1 to M7. M1 carries the cell pins and rails, so global
 # routing starts at M2, and M8 and M9 carry power only.
 set signal_layers M2-M7
-set clock_layers M4-M7
 
 # Stage databases
 proc stage_file {name} {

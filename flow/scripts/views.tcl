@@ -65,7 +65,7 @@ if {[file exists $spef]} {
   read_spef $spef
 } else {
   puts "No $spef, so the parasitics are estimated from placement"
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -layer $::clock_wire_layer
   estimate_parasitics -placement
 }
 
