@@ -114,3 +114,26 @@ read at 54 ps (``tree_srd4.rst``, T0), among the 17 registers that the
 far-register move left on a far leaf because no leaf of their tree lay
 within 30 um. R16 is therefore not a record that a release can rest on,
 and its record rows were not committed.
+
+Why the ECO read hold 4 ps too high
+-----------------------------------
+
+On R16's routed database and extraction, the func-mode path into
+``u_llr_out/g_fifo[2].fifo_entry[73]`` (launched by lane 2's
+``u_output/collected[13]``) read +3.54 ps at the fast corner, alike with
+the fast corner alone and with both corners loaded. A scratch session that
+repeated the ECO's steps on that database read it at +3.54 ps after
+``global_route -start_incremental`` and after ``repair_design``, and at
++8.36 ps after the first ``repair_timing -hold``, which had not changed the
+path: it had put a hold buffer on another load of ``collected[13]``, and
+timed the changed net on estimated wires, at 6.22 fF on the register's
+output where the extraction then gave 4.78 fF, so the path's launch read
+3.5 ps slower in the repair's view only. The final extraction read +3.26 ps.
+
+The ECO now runs in rounds (commit 76bd148): a round that changes the
+design extracts its result, and the next round judges hold at the fast
+corner alone on that extraction and repairs again if it is below the
+trigger; the stage stops after a round that changes nothing, or after three.
+Round 2 run by hand on R16's ECO database (with R16's final extraction in
+place of the round's own) read +3.26 ps in func mode and +6.42 ps in shift
+mode, and added 10 hold buffers.

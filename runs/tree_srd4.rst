@@ -97,3 +97,71 @@ Not tried, for the next step: the clock gates of the lanes placed by the
 tree (their subtrees start wherever the placer put the gate), a clock
 root nearer the middle of the west edge, and keeping clock wires on M6
 and M7 (12 ohm/um against 19 on M5).
+
+Routed tree of R16, and the second plan
+---------------------------------------
+
+R16 (``record_r16.rst``) routed trial T2's tree: ``clk_ch`` reached 355.6
+ps at SS (limit 350 ps), with a mean of 315.9 ps, and two registers read
+61.95 ps of clock slew at the typical corner. A scratch script timed every
+leaf buffer's registers on R16's final database and its extraction (SS):
+
+- The latest leaves (355.6 to 348.2 ps) were six leaves of the register
+  tree at x = 82 to 83 um: the column of registers between sample banks 0
+  and 1, by the second bank's pins on its west edge. Their taps
+  (``clkbuf_4_0__f`` and ``clkbuf_4_1__f``, at x = 133.5 and 145.7 um)
+  lay east of sample bank 1 and map bank 1, 60 to 76 um away, so each
+  leaf's input came over the banks. In srd the second sample bank starts
+  at x = 82.9 um, the column stands west of 80 um, and the west subtree
+  takes it; in srd4 the bank starts at x = 89.0 um and the column missed
+  the west subtree by 2 to 3 um.
+- The two slew misses were lane 0 ``u_scale`` registers 20 ps of wire
+  behind their leaf (66 ps of slew at SS), among the 17 registers that T2
+  could not move to a nearer leaf.
+- The routed lane trees were 15 to 20 ps earlier than the tree stage had
+  estimated them, and those six leaves 9 ps later.
+
+Global routes of R16's tree (its ``4_1_cts`` database), estimated from the
+routes at SS, with the trunks (the clock nets above the leaves; the leaf
+nets keep the signal layers) allowed on M4 to M7 as in R16, or on M6 and M7
+only: on M4 to M7 the global router put the trunks on M4 and M5 (2,122
+and 817 guide boxes against 11 on M6); on M6 and M7 the mean leaf arrival
+fell from 355.0 to 328.3 ps and the latest from 399.2 to 389.1 ps, the
+six leaves above still the latest. Such estimates read R16's tree about
+40 ps later than its extraction did (399.2 against 355.6 ps latest), so
+they rank trees and are not the routed figure.
+
+Trials on R16's placed database (``3_3_repair.odb``), each a whole tree
+stage of the flow, then ``clock_report.tcl`` (SS, estimated) and
+``clock_slew.tcl`` (typical corner):
+
+=====  ============================================  =========  ======  ======
+Trial  Change                                        clk_ch     skew    clock
+                                                     latest     (ps)    slew
+                                                     (ps)               (ps)
+=====  ============================================  =========  ======  ======
+T2     R16's tree (above), trunks estimated as M5    356.8      41.2    45.9
+T6     T2, and the registers that T2 leaves far      357.9      42.2    37.4
+       from their leaf share a new leaf buffer
+       (7 buffers for 17 registers)
+T7     T6, and the west subtree takes registers      359.4      40.9    37.4
+       west of x = 89 um (1,102 registers
+       against 863)
+T8     T7, trunks routed on M6 and M7 and            337.7      32.3    37.3
+       estimated as M6 (12 ohm/um)
+=====  ============================================  =========  ======  ======
+
+T6 and T7 change the routed causes above, which the tree stage's
+estimate on M5 does not show: it reads long trunk wires pessimistically
+on every tree alike. T8's estimate takes the layer that its trunks are
+routed on. T8's tree stage ended with setup +10.30 ps and hold +13.56 ps
+after repair. Its global route, estimated as above with the trunks on M6
+and M7, read a latest arrival of 348.9 ps (lane 0) and a mean of 325.5
+ps, against 399.2 and 355.0 ps for R16's tree on M4 to M7 on the same
+estimate.
+
+srd4 takes T8 (commit 76bd148): ``west_subtree_limit`` 89,
+``clock_layers`` M6-M7 and ``clock_wire_layer`` M6 in srd4's settings,
+and the new leaves in ``cts.tcl`` (run only where ``far_sink_limit`` is
+set, so srd4 only). srd keeps 80 um, M4 to M7 and M5. The routed figures
+are those of the record run R17.

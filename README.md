@@ -25,7 +25,7 @@ A release is named by its commit. The repository holds no tags.
 |---|---|---|---|
 | 1.0 | fba9837 | R9 (`--record`, of 5bfbfed), R10 (`--release`) | the first signed-off design |
 | 1.1 | f555b68 | R14 (`--record`, of fac730c), R15 (`--release`); earlier candidates R12 (`--record` of d9f592c, SIGNOFF PASS) and R13 (`--release` of 27fc425, SIGNOFF FAIL, two opens) | the flow alone, with the RTL, pins, abstract and testbench of 1.0: a fanout bound at placement repair, scan chains reordered by clock leaf after the tree, hold repaired by class of path, a last setup repair at global route, an ECO that judges hold as the sign-off does (repairing below 6.5 ps), repairs setup below 10 ps and routes only the changed nets with the other wires kept, and the hold buffers counted by class |
-| 1.2 | not yet released | R16 (`--record` of `srd4`, commit 654a13e: the sign-off's clock slew failed, and own checks on `clk_ch` insertion, func hold and a view-check bug); `srd`'s record run and both release runs not yet run | the four-lane derivative `srd4` (`make LEVEL=srd4`) beside `srd`, from the RTL of fba9837; mirroring in a fresh session, so that placement repair and the tree repeat exactly; `srd4`'s tree moves registers far from their leaf |
+| 1.2 | not yet released | R16 (`--record` of `srd4`, commit 654a13e: the sign-off's clock slew failed, and own checks on `clk_ch` insertion, func hold and a view-check bug); R17 (`--record` of `srd4`, commit 76bd148) running; `srd`'s record run and both release runs not yet run | the four-lane derivative `srd4` (`make LEVEL=srd4`) beside `srd`, from the RTL of fba9837; mirroring in a fresh session, so that placement repair and the tree repeat exactly; `srd4`'s tree: far registers moved or given their own leaf, the column between the first two sample banks on the west subtree, trunks on M6 and M7; the ECO in rounds judged on extraction |
 
 ## Status
 
@@ -104,25 +104,29 @@ What the sign-off does not judge, or only estimates, as it says itself:
 
 Open points:
 
-- Release 1.2 is not finished. srd4's record run R16 (commit 654a13e) is
-  the only run of it so far; srd's record run of 1.2's flow, commit B with
-  the record rows, and the release runs of srd4 and srd from commit B are
-  to come. srd's clock figures, views and abstract after 1.2's flow have
+- Release 1.2 is not finished. srd4's record run R16 (commit 654a13e)
+  did not pass; R17 (`--record` of srd4, commit 76bd148) was running when
+  this was written. srd's record run of 1.2's flow, commit B with the
+  record rows, and the release runs of srd4 and srd from commit B are to
+  come. srd's clock figures, views and abstract after 1.2's flow have
   not yet been compared with 1.1's.
 - srd4's lanes are placed by the global placer as srd's are, and lane 0
   is split between the west and the east end of the lane band; no fence
   holds the fourth lane along the data flow (`runs/srd4_floorplan.rst`).
 - srd4's record run R16 (`runs/record_r16.rst`) failed the sign-off's
   clocks group (clock-pin slew 61.953 ps at the typical corner at two
-  registers of lane 0's `u_scale`, limit 60 ps; the sign-off had not ended
-  when this was written) and three of the project's own checks. `clk_ch`'s insertion delay at SS is 355.6 ps
-  against the 350 ps limit (skew 65.3 ps SS, 69.3 ps FF, within 80 ps):
-  the routed tree's spread is wider than the tree stage estimated
-  (`runs/tree_srd4.rst` expected about 346 ps), so srd4's tree needs
-  another plan. Func-mode hold at the fast corner alone is +3.26 ps
-  against the 5 ps target, where the ECO read +7.02 ps after repairing.
-  The view check failed on a path bug, since fixed; run by hand on R16's
-  views it passes.
+  registers of lane 0's `u_scale`, limit 60 ps) and three of the project's
+  own checks: `clk_ch`'s insertion delay at SS was 355.6 ps against the
+  350 ps limit, func-mode hold at the fast corner alone +3.26 ps against
+  the 5 ps target (the ECO had read +7.02 ps), and the view check (a path
+  bug, since fixed). Commit 76bd148 answers each at its cause
+  (`runs/tree_srd4.rst`, second plan; `runs/record_r16.rst`, last
+  section): the column of registers between srd4's first two sample banks
+  joins the west subtree, srd4's clock trunks run on M6 and M7, registers
+  that no leaf reaches get a leaf buffer of their own, and the ECO runs in
+  rounds, each judged on the previous round's extraction. Their routed
+  result is that of the record run R17, which was running when this was
+  written.
 - The detailed router peaked at 43.9 GB and the ECO at 46.5 GB on srd4
   (R16), on a machine of 47 GB: the ECO ran only with a swap file added
   to the machine by hand. What holds the router's memory is not known
@@ -190,10 +194,19 @@ by `make LEVEL=srd4` from the same checkout, flow and RTL (fba9837's, at
   judged at global route against srd on the same flow
   (`runs/srd4_floorplan.rst`): no overflow, setup and hold after the
   stage's repair within 0.5 ps of srd's.
-- srd4's tree moves registers that lie far from their leaf buffer to a
-  nearer leaf of their own tree; the worst clock slew at the tree stage
-  fell from 63.2 to 45.9 ps (`runs/tree_srd4.rst`). srd's tree settings are
-  unchanged.
+- srd4's tree (`runs/tree_srd4.rst`): registers far from their leaf
+  buffer move to a nearer leaf of their own tree, and those that no leaf
+  reaches get a leaf buffer of their own; the column of registers between
+  the first two sample banks joins the west subtree (`west_subtree_limit`
+  89 um); the trunks above the leaves are routed on M6 and M7 and
+  estimated as M6 (`clock_layers`, `clock_wire_layer`). At the tree stage
+  (commit 76bd148, estimated at SS) `clk_ch` reads 337.7 ps latest, 32.3
+  ps of skew, and 37.3 ps of clock slew at the typical corner. srd's tree
+  settings are unchanged.
+- The ECO runs in rounds: a round that changes the design extracts its
+  result, and the next judges hold at the fast corner alone on that
+  extraction (`flow/scripts/eco.tcl`; logs `eco.log`, `eco_2.log`,
+  `eco_3.log`).
 - The detailed router's memory follows how much of the first pass is
   routed, not the thread count (`flow/scripts/route.tcl`); every stage's
   log ends with its peak memory.
