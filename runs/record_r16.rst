@@ -124,11 +124,12 @@ On R16's routed database and extraction, the func-mode path into
 the fast corner alone and with both corners loaded. A scratch session that
 repeated the ECO's steps on that database read it at +3.54 ps after
 ``global_route -start_incremental`` and after ``repair_design``, and at
-+8.36 ps after the first ``repair_timing -hold``, which had not changed the
-path: it had put a hold buffer on another load of ``collected[13]``, and
-timed the changed net on estimated wires, at 6.22 fF on the register's
-output where the extraction then gave 4.78 fF, so the path's launch read
-3.5 ps slower in the repair's view only. The final extraction read +3.26 ps.
++8.36 ps after the first ``repair_timing -hold``. The repair had not
+changed the path: R16's final netlist holds the same cells and nets on it.
+But after the repair the session timed the launching register's output
+net at 6.22 fF, where the extraction gives 4.78 fF, so the path's launch
+read 3.5 ps slower in the session only; the repair had left that net with
+an estimate in place of its extracted wires. The final extraction read +3.26 ps.
 
 The ECO now runs in rounds (commit 76bd148): a round that changes the
 design extracts its result, and the next round judges hold at the fast
@@ -136,4 +137,18 @@ corner alone on that extraction and repairs again if it is below the
 trigger; the stage stops after a round that changes nothing, or after three.
 Round 2 run by hand on R16's ECO database (with R16's final extraction in
 place of the round's own) read +3.26 ps in func mode and +6.42 ps in shift
-mode, and added 10 hold buffers.
+mode, and its repair added 10 hold buffers, all in ``u_capture``; round 3
+then read +3.17 ps on the same endpoint: the repair had again counted it as
+mended. Rounds alone do not mend such an endpoint.
+
+So the repair is followed by a check on the extraction (commit after
+76bd148): the session reads the extraction again, which restores every net
+that the repair left as it was, and puts a BUFx2 ahead of each hold
+endpoint still under the 7 ps repair margin whose setup slack leaves room
+for it. On R16's routed database, round 1 with this step (stopped by hand
+before routing) found two such endpoints, ``fifo_entry[73]`` at +3.54 ps
+(setup +163.5 ps) and ``gen_bank[1].u_sample_bank/u_ram/wd_in[1]`` at
++6.88 ps (setup +512.5 ps), and buffered both; a scratch session with the
+same step read them at +14.9 and +33.8 ps after the buffers, without
+extracted wires for the new nets. The rounds stay, and judge each round's
+result on its extraction.

@@ -9,14 +9,13 @@ source [file join [file dirname [info script]] wire_access.tcl]
 # a session of its own. Round 1 starts from the routed database and the route
 # stage's extraction; a later round starts from the previous round's database
 # and its own extraction, and runs only when the previous round changed the
-# design. While repairing, the resizer times the nets that it changes on
-# estimated wires: on run R16 (srd4) the ECO read its fast-corner hold as
-# +7.02 ps after the repair, where the extracted result read +3.26 ps at the
-# fast corner alone, on a path that the repair had not changed. A hold buffer
-# on another load of the path's launching register, estimated at 6.22 fF of
-# load on the register's output where the extraction gave 4.78 fF, had
-# delayed it by 3.5 ps in the repair's view only. Each round therefore ends
-# by extracting its result, and the next round judges that extraction.
+# design. On run R16 (srd4) the ECO read its fast-corner hold as +7.02 ps
+# after the repair, where the extracted result read +3.26 ps at the fast
+# corner alone, on a path that the repair had not changed: after the repair
+# the session timed the path's launching register's output net at 6.22 fF,
+# where the extraction gives 4.78 fF, so the launch read 3.5 ps slower in
+# the session only. Each round therefore ends by extracting its result, and
+# the next round judges that extraction.
 set eco_round 1
 if {[info exists ::env(ECO_ROUND)]} {
   set eco_round $::env(ECO_ROUND)
@@ -253,6 +252,39 @@ proc swap_slew_drivers {} {
   return $swaps
 }
 
+# Buffer each hold endpoint left under the repair margin
+# A BUFx2 goes ahead of the endpoint's pin when its setup slack leaves room
+# for it (the setup repair margin and 30 ps for the buffer and its wire);
+# ports and endpoints without that room are listed and left.
+proc mend_hold_left {} {
+  set paths [find_timing_paths -path_delay min -corner fast -slack_max $::hold_repair_margin \
+    -group_path_count 1000 -endpoint_path_count 1]
+  set pins {}
+  foreach path $paths {
+    lappend pins [get_property [lindex [get_property $path points] end] pin]
+  }
+  puts "Hold endpoints under $::hold_repair_margin ps after the repair, on the extracted wires: [llength $pins]"
+  set index 0
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    if {[string first / $name] < 0} {
+      puts [format "Hold endpoint %s (%.2f ps) is a port: left" $name $hold]
+      continue
+    }
+    if {$setup < $::setup_repair_margin + 30.0} {
+      puts [format "Hold endpoint %s (%.2f ps) has %.2f ps of setup: left" $name $hold $setup]
+      continue
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+      -buffer_name eco_hold_${::eco_round}_$index -net_name eco_hold_net_${::eco_round}_$index
+    puts [format "Hold endpoint %s (%.2f ps, setup %.2f ps): buffer eco_hold_%d_%d" $name $hold $setup $::eco_round $index]
+    incr index
+  }
+  puts "Hold buffers ahead of endpoints left by the repair: $index"
+}
+
 set skip [expr {[info exists ::env(ECO_SKIP)] && $::env(ECO_SKIP) eq "1"}]
 if {$skip} {
   # Run R5's ECO stopped with DRT-1231 in the router's third pass, after 40
@@ -310,6 +342,18 @@ if {!$skip && [info exists repair] && $repair} {
     # A round of hold repair can leave a few endpoints (RSZ-0064), so a
     # second round takes what the first left.
     repair_timing -hold -hold_margin $hold_repair_margin
+    # Read the extracted wires again, and buffer what the repair left
+    # The repair can leave a net that it did not change timed on an estimate
+    # (above: R16), and then counts a path as mended that is not. Read
+    # again, the extraction restores every net that the repair left as it
+    # was; the nets that it changed have no extracted wires and are timed
+    # without wire load. On R16's routed database this found two endpoints
+    # under the repair margin after the repair (+3.54 and +6.88 ps, with
+    # 163 and 512 ps of setup), and a BUFx2 ahead of each raised them to
+    # +14.9 and +33.8 ps.
+    read_spef -corner slow $eco_spef
+    read_spef -corner fast $eco_spef
+    mend_hold_left
   }
 
   # Sort the changes
