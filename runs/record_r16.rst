@@ -141,8 +141,8 @@ mode, and its repair added 10 hold buffers, all in ``u_capture``; round 3
 then read +3.17 ps on the same endpoint: the repair had again counted it as
 mended. Rounds alone do not mend such an endpoint.
 
-So the repair is followed by a check on the extraction (commit after
-76bd148): the session reads the extraction again, which restores every net
+So the repair is followed by a check on the extraction (commit
+584651f): the session reads the extraction again, which restores every net
 that the repair left as it was, and puts a BUFx2 ahead of each hold
 endpoint still under the 7 ps repair margin whose setup slack leaves room
 for it. On R16's routed database, round 1 with this step (stopped by hand

@@ -25,7 +25,7 @@ A release is named by its commit. The repository holds no tags.
 |---|---|---|---|
 | 1.0 | fba9837 | R9 (`--record`, of 5bfbfed), R10 (`--release`) | the first signed-off design |
 | 1.1 | f555b68 | R14 (`--record`, of fac730c), R15 (`--release`); earlier candidates R12 (`--record` of d9f592c, SIGNOFF PASS) and R13 (`--release` of 27fc425, SIGNOFF FAIL, two opens) | the flow alone, with the RTL, pins, abstract and testbench of 1.0: a fanout bound at placement repair, scan chains reordered by clock leaf after the tree, hold repaired by class of path, a last setup repair at global route, an ECO that judges hold as the sign-off does (repairing below 6.5 ps), repairs setup below 10 ps and routes only the changed nets with the other wires kept, and the hold buffers counted by class |
-| 1.2 | not yet released | R16 (`--record` of `srd4`, commit 654a13e: the sign-off's clock slew failed, and own checks on `clk_ch` insertion, func hold and a view-check bug); R17 (`--record` of `srd4`, commit 76bd148) running; `srd`'s record run and both release runs not yet run | the four-lane derivative `srd4` (`make LEVEL=srd4`) beside `srd`, from the RTL of fba9837; mirroring in a fresh session, so that placement repair and the tree repeat exactly; `srd4`'s tree: far registers moved or given their own leaf, the column between the first two sample banks on the west subtree, trunks on M6 and M7; the ECO in rounds judged on extraction |
+| 1.2 | not yet released | R16 (`--record` of `srd4`, commit 654a13e: the sign-off's clock slew failed, and own checks on `clk_ch` insertion, func hold and a view-check bug); R17 (`--record` of `srd4`, started from commit 76bd148 and moved to 584651f, which changes only the ECO, before its ECO stage) running; `srd`'s record run and both release runs not yet run | the four-lane derivative `srd4` (`make LEVEL=srd4`) beside `srd`, from the RTL of fba9837; mirroring in a fresh session, so that placement repair and the tree repeat exactly; `srd4`'s tree: far registers moved or given their own leaf, the column between the first two sample banks on the west subtree, trunks on M6 and M7; the ECO in rounds judged on extraction |
 
 ## Status
 
@@ -105,8 +105,11 @@ What the sign-off does not judge, or only estimates, as it says itself:
 Open points:
 
 - Release 1.2 is not finished. srd4's record run R16 (commit 654a13e)
-  did not pass; R17 (`--record` of srd4, commit 76bd148) was running when
-  this was written. srd's record run of 1.2's flow, commit B with the
+  did not pass; R17 (`--record` of srd4) was running when this was
+  written. R17 started from commit 76bd148, and its checkout was moved to
+  584651f, which changes only the ECO script and documents, while its
+  global route ran, so its ECO stage runs 584651f's script and every
+  stage of both commits has the same inputs up to the ECO. srd's record run of 1.2's flow, commit B with the
   record rows, and the release runs of srd4 and srd from commit B are to
   come. srd's clock figures, views and abstract after 1.2's flow have
   not yet been compared with 1.1's.
@@ -203,10 +206,13 @@ by `make LEVEL=srd4` from the same checkout, flow and RTL (fba9837's, at
   (commit 76bd148, estimated at SS) `clk_ch` reads 337.7 ps latest, 32.3
   ps of skew, and 37.3 ps of clock slew at the typical corner. srd's tree
   settings are unchanged.
-- The ECO runs in rounds: a round that changes the design extracts its
-  result, and the next judges hold at the fast corner alone on that
-  extraction (`flow/scripts/eco.tcl`; logs `eco.log`, `eco_2.log`,
-  `eco_3.log`).
+- The ECO reads the extraction again after its hold repair and puts a
+  BUFx2 ahead of each endpoint still under the repair margin, since the
+  repair can count an endpoint as mended on an estimate (R16). It runs in
+  rounds: a round that changes the design extracts its result, and the
+  next judges hold at the fast corner alone on that extraction
+  (`flow/scripts/eco.tcl`; logs `eco.log`, `eco_2.log`, `eco_3.log`;
+  `runs/record_r16.rst`).
 - The detailed router's memory follows how much of the first pass is
   routed, not the thread count (`flow/scripts/route.tcl`); every stage's
   log ends with its peak memory.
