@@ -77,3 +77,14 @@ wrote ``3_3_repair.odb`` 84e12ef8dbb6 and ``4_1_cts.odb`` 38018b00e32c,
 with 27,902 and 29,993 cells mirrored. The later stages were not run twice
 here; the record and release runs of release 1.2 compare the final
 databases.
+
+A third clone, of commit 76bd148 (which changes srd4's tree settings and
+the ECO, and leaves srd's settings as they were), ran ``make grt
+LEVEL=srd`` from an empty ``build/`` beside srd4's record run R17 (run
+S12). It wrote the same ``3_3_repair.odb`` (84e12ef8dbb6) and
+``4_1_cts.odb`` (38018b00e32c), and its global route read setup +12.99
+ps, hold +13.16 ps and 824,841 um of wire, with no overflow. These are
+the global-route slacks of 1.1's record run R14 (and R12), while 1.1's
+release run R15 read +13.26 and +13.05 ps there (``route_r14.rst``,
+``release_r15.rst``). S12 was not routed: srd's detailed route and ECO
+need most of the machine's memory and could not run beside R17's.

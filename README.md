@@ -112,7 +112,9 @@ Open points:
   stage of both commits has the same inputs up to the ECO. srd's record run of 1.2's flow, commit B with the
   record rows, and the release runs of srd4 and srd from commit B are to
   come. srd's clock figures, views and abstract after 1.2's flow have
-  not yet been compared with 1.1's.
+  not yet been compared with 1.1's: srd on 1.2's flow was built only to
+  global route (run S12, `runs/repeat.rst`), where it read R14's slacks
+  (+12.99 ps setup, +13.16 ps hold).
 - srd4's lanes are placed by the global placer as srd's are, and lane 0
   is split between the west and the east end of the lane band; no fence
   holds the fourth lane along the data flow (`runs/srd4_floorplan.rst`).
