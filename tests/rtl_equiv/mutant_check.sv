@@ -1,5 +1,7 @@
 // Survivor mutant checks
 
+`include "mutant_lanes.vh"
+
 module mutant_check (
   input logic clk_ch,
   input logic rst_ch_n
@@ -12,7 +14,7 @@ module mutant_check (
   logic        step_finished;
   logic        step_done;
   logic        skid_valid;
-  logic [2:0]  fifo_filled;
+  logic [`LANES-1:0] fifo_filled;
   logic        front_rst;
   logic        pass_start;
   logic        step_taken;
@@ -24,10 +26,10 @@ module mutant_check (
   logic        running;
   logic        gate_enable;
   logic        lane_rst;
-  logic        first_running;
-  logic        first_draining;
-  logic        first_finishing;
-  logic        first_done;
+  logic        left_running;
+  logic        left_draining;
+  logic        left_finishing;
+  logic        left_done;
   logic [1:0]  turn;
   logic [15:0] step;
   logic [15:0] last_step;
@@ -62,11 +64,12 @@ module mutant_check (
   logic [7:0]  flags_partial;
   logic [7:0]  flags_product;
   logic [7:0]  flags_sum;
-  logic [2:0]  fifo_full;
+  logic [`LANES-1:0] fifo_full;
   logic [1:0]  fifo_count;
   logic        flush;
-  logic [47:0] seg_first;
-  logic [47:0] seg_end;
+  logic [16*`LANES-1:0] seg_first;
+  logic [16*`LANES-1:0] seg_end;
+  logic [15:0] start_step;
   logic        capture_armed;
   logic        capture_taking;
   logic        capture_pending;
@@ -97,10 +100,10 @@ module mutant_check (
     .probe_running         (running),
     .probe_gate_enable     (gate_enable),
     .probe_lane_rst        (lane_rst),
-    .probe_first_running   (first_running),
-    .probe_first_draining  (first_draining),
-    .probe_first_finishing (first_finishing),
-    .probe_first_done      (first_done),
+    .probe_left_running    (left_running),
+    .probe_left_draining   (left_draining),
+    .probe_left_finishing  (left_finishing),
+    .probe_left_done       (left_done),
     .probe_turn            (turn),
     .probe_step            (step),
     .probe_last_step       (last_step),
@@ -143,6 +146,7 @@ module mutant_check (
     .probe_capture_armed   (capture_armed),
     .probe_capture_taking  (capture_taking),
     .probe_capture_pending (capture_pending),
+    .probe_start_step      (start_step),
     .\u_cdc.command_kind.q (command_kind)
   );
 
@@ -150,14 +154,14 @@ module mutant_check (
   initial assume (!rst_ch_n);
 
 `ifdef CHECK_DRAIN
-  // Compare the drain flag with mutant 3's where the sequencer reads it
+  // Compare the drain flag with the drain mutant's where the sequencer reads it
   // JOB_STEP is state 5. Outside this condition the flag is not read, so a difference there
   // changes nothing.
   logic drained;
   logic drained_mutant;
 
   assign drained = ~llr_valid & ~skid_valid & ~(|fifo_filled);
-  assign drained_mutant = ~llr_valid & ~skid_valid & ~(|fifo_filled[2:1]);
+  assign drained_mutant = ~llr_valid & ~skid_valid & ~(|(fifo_filled & ~(`LANES'(1) << `DRAIN_LANE)));
 
   always @* begin
     if (!sequencer_rst && !abort && job_state == 3'd5 && (step_finished || step_done)) begin
@@ -166,15 +170,15 @@ module mutant_check (
   end
 
   // Check the facts that the comparison rests on
-  // Outside a reset or flush, lane 0 is in exactly one of its pass states, and it is done in
+  // Outside a reset or flush, the lane left out is in exactly one of its pass states, and it is done in
   // every job state but JOB_LANES (state 4), which a pass start always enters. The output unit's
   // turn names a lane, so every filled FIFO is found.
   always @* begin
     if (!lane_rst) begin
-      assert (turn <= 2'd2);
-      assert (first_running + first_draining + first_finishing + first_done == 3'd1);
+      assert (turn <= 2'(`LANES - 1));
+      assert (left_running + left_draining + left_finishing + left_done == 3'd1);
       if (job_state != 3'd4 || pass_start) begin
-        assert (first_done);
+        assert (left_done);
       end
       if (pass_start) begin
         assert (job_state == 3'd4);
@@ -251,8 +255,13 @@ module mutant_check (
   logic        started;
   logic [15:0] start_len;
   logic [15:0] lag;
+  logic [15:0] lane_first;
+  logic [15:0] lane_end;
 
   initial ready = 1'b0;
+
+  assign lane_first = seg_first[16*`PADDING_LANE +: 16];
+  assign lane_end = seg_end[16*`PADDING_LANE +: 16];
 
   always @(posedge clk_ch) begin
     if (sequencer_rst) begin
@@ -268,6 +277,32 @@ module mutant_check (
     end
   end
 
+`ifdef PADDING_INNER
+  // Count the gated edges of the pass and note a flag difference after its steps
+  // The counts follow those of the datapath pair, which assumes what is asserted about them here.
+  logic [15:0] origin;
+  logic [5:0]  edges;
+  logic        ended;
+
+  always @(posedge clk_ch) begin
+    if (pass_start) begin
+      origin <= start_step;
+    end
+    if (gate_enable) begin
+      if (pass_start) begin
+        edges <= 6'd0;
+      end else if (edges != 6'd63) begin
+        edges <= edges + 6'd1;
+      end
+    end
+    if (front_rst || pass_start) begin
+      ended <= 1'b0;
+    end else if (gate_enable && pad_mutant != pad) begin
+      ended <= 1'b1;
+    end
+  end
+`endif
+
   assign active = running | draining | finishing;
   assign lag = step - (address + 16'd39 - 16'(lead)) + 16'd8;
 
@@ -282,18 +317,39 @@ module mutant_check (
   // Take the segment facts that padding_segments proves on the sequencer
   always @* begin
     if (!sequencer_rst && (job_state == 3'd4 || job_state == 3'd5)) begin
-      assume (seg_end[47:32] == padded_len);
+`ifdef PADDING_INNER
+      assume (lane_first % 16'd72 == 16'd0 && lane_end % 16'd72 == 16'd0 && lane_first <= lane_end);
+      assume (lane_end + 16'd32 != padded_len && padded_len[2:0] == 3'd0);
+      assume (lane_end <= 16'd65400);
+`else
+      assume (lane_end == padded_len);
       assume (start_len != padded_len + 16'd32);
-      assume (seg_first[34:32] == 3'd0 && padded_len[2:0] == 3'd0);
+      assume (lane_first[2:0] == 3'd0 && padded_len[2:0] == 3'd0);
+`endif
     end
   end
 
   always @* begin
     if (ready) begin
       // Compare the flags
+`ifdef PADDING_INNER
+      if (active) begin
+        assert (tail_mutant == tail);
+      end
+`ifdef CHECK_DRAINING_CONTROL
+      if (active) begin
+        assert (pad_mutant == pad);
+      end
+`else
+      if (running) begin
+        assert (pad_mutant == pad);
+      end
+`endif
+`else
       if (active) begin
         assert (pad_mutant == pad && tail_mutant == tail);
       end
+`endif
       if (running && !step_taken && !front_rst) begin
 `ifdef CHECK_RUNNING_CONTROL
         assert (step[1:0] != 2'd0);
@@ -304,9 +360,25 @@ module mutant_check (
 
       // Check the facts that the datapath pair assumes
       assert (gate_enable == (front_rst | pass_start | advance));
+`ifdef PADDING_INNER
+      // An inner lane's draining step can stand one below the sector length, where the mutant sets
+      // its padding flag. That happens only after every step of the pass, at least 103 of them.
+      if (gate_enable && pad_mutant != pad) begin
+        assert (!feed_valid && (front_rst || pass_start || (draining && started && edges == 6'd63)));
+      end
+      if (ended) begin
+        assert (!running && started);
+      end
+      if (running || draining) begin
+        assert (edges == 6'd63 || step - origin <= 16'(edges));
+        assert (origin == (lane_first == 16'd0 ? 16'd0 : lane_first - 16'd32));
+        assert (lane_end >= lane_first + 16'd72);
+      end
+`else
       if (gate_enable && pad_mutant != pad) begin
         assert (!feed_valid && (front_rst || pass_start));
       end
+`endif
       if (gate_enable && !started) begin
         assert (front_rst || pass_start);
       end
@@ -338,7 +410,7 @@ module mutant_check (
 
       // Hold the segment end and the drain step
       if (active && !lane_rst) begin
-        assert (last_step == seg_end[47:32] + 16'd30);
+        assert (last_step == lane_end + 16'd30);
       end
       if (draining || finishing) begin
         assert (step == last_step + 16'd1);
@@ -393,10 +465,10 @@ module mutant_check (
         if (own_stage[2] && flags_product[5]) assert (step[1:0] == 2'd2);
         if (own_stage[3] && flags_sum[5]) assert (step[1:0] == 2'd3);
         if (word_done) assert (step[1:0] == 2'd0);
-        if (fifo_full[2] && !almost_full) assert (step[2:0] == 3'd0);
+        if (fifo_full[`PADDING_LANE] && !almost_full) assert (step[2:0] == 3'd0);
         if (almost_full) assert (step[2:0] <= 3'd1);
       end
-      assert (fifo_full[2] == (fifo_count >= 2'd2));
+      assert (fifo_full[`PADDING_LANE] == (fifo_count >= 2'd2));
     end
   end
 `endif

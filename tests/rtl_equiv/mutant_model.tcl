@@ -4,14 +4,24 @@ set source $::env(MODEL_RTL)
 set target $::env(MODEL_FILE)
 set module $::env(MODEL_NAME)
 set probes [expr {[info exists ::env(MODEL_PROBES)] ? $::env(MODEL_PROBES) : ""}]
+set design [expr {[info exists ::env(MODEL_DESIGN)] ? $::env(MODEL_DESIGN) : "design.json"}]
 
 # Read the RTL with the macros and clock gate cells as boxes
 yosys read_verilog -sv -lib tests/rtl_equiv/mutant_boxes.v
 set files {}
-foreach file_name [exec jq -r {.files[]} design.json] {
+foreach file_name [exec jq -r {.files[]} $design] {
   lappend files "$source/[file tail $file_name]"
 }
-yosys read_slang --top srd --ignore-assertions {*}$files
+set defines {}
+foreach define [exec jq -r {(.defines // {}) | to_entries[] | "\(.key)=\(.value)"} $design] {
+  lappend defines -D $define
+}
+if {[info exists ::env(MODEL_DEFINES)]} {
+  foreach define $::env(MODEL_DEFINES) {
+    lappend defines -D $define
+  }
+}
+yosys read_slang --top srd --ignore-assertions {*}$defines {*}$files
 yosys hierarchy -top srd
 yosys proc
 yosys flatten
@@ -24,7 +34,13 @@ yosys cd srd
 # A flip-flop behind a clock gate takes its clock edge only when the gate's enable was high
 # before the edge, which is a clock enable in a one-clock model. scan_en must be held low,
 # because the gate's test enable is left out.
-foreach gate {gen_lane[0].u_lane gen_lane[1].u_lane gen_lane[2].u_lane u_update} {
+set lanes [exec jq -r {.defines.SRD_LANES // 3} $design]
+set gates {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  lappend gates "gen_lane\[$lane\].u_lane"
+}
+lappend gates u_update
+foreach gate $gates {
   yosys select -set gated "$gate.u_gate.u_cell" %co1:+\[GCLK\] %co1:+\[CLK\] t:\$dff %i
   yosys tee -q -o $target.cells select -list @gated
   set handle [open $target.cells]

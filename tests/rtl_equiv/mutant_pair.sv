@@ -1,5 +1,7 @@
 // Lane datapath pair
 
+`include "mutant_lanes.vh"
+
 module mutant_pair (
   input logic clk
 );
@@ -163,6 +165,34 @@ module mutant_pair (
     end
   end
 
+`ifdef PADDING_INNER
+  // Note a flag difference after the steps of a pass
+  // An inner lane's flags can also differ while it drains, after its last valid step. Fresh counts
+  // the gated edges since the first such difference and stops at 63.
+  logic       ended;
+  logic [5:0] fresh;
+
+  initial begin
+    ended = 1'b0;
+    fresh = 6'd63;
+  end
+
+  always @(posedge clk) begin
+    if (rst || pass_start) begin
+      ended <= 1'b0;
+    end else if (gate_enable && feed_pad_design != feed_pad_mutant) begin
+      ended <= 1'b1;
+    end
+    if (gate_enable) begin
+      if (!ended && !rst && !pass_start && feed_pad_design != feed_pad_mutant) begin
+        fresh <= 6'd0;
+      end else if (fresh != 6'd63) begin
+        fresh <= fresh + 6'd1;
+      end
+    end
+  end
+`endif
+
   // Start both copies from the same state in a lane reset
   initial assume (rst);
   initial assume (stable[0] == stable[1]);
@@ -185,6 +215,13 @@ module mutant_pair (
 `ifdef CHECK_PAIR_CONTROL
     if (gate_enable && feed_pad_design != feed_pad_mutant) begin
       assume (rst || pass_start || feed_valid);
+    end
+`elsif PADDING_INNER
+    if (gate_enable && feed_pad_design != feed_pad_mutant) begin
+      assume (!feed_valid && (rst || pass_start || (started && since_start == 6'd63)));
+    end
+    if (ended) begin
+      assume (!feed_valid);
     end
 `else
     if (gate_enable && feed_pad_design != feed_pad_mutant) begin
@@ -219,6 +256,13 @@ module mutant_pair (
   always @* begin
     if (ready) begin
       cover (llr_own[0] && age < 6'd63);
+    end
+  end
+`elsif CHECK_DRAINING_COVER
+  // Reach an own bit while a difference from draining is on its way
+  always @* begin
+    if (ready) begin
+      cover (ended && llr_own[0]);
     end
   end
 `elsif CHECK_PAIR_CONTROL
@@ -273,7 +317,11 @@ module mutant_pair (
         assert (!acs_valid[0] && !pair_valid[0] && !index_valid[0] && !best_valid[0]);
         assert (!llr_own[0] && own_stage[0] == 4'd0);
       end else begin
+`ifdef PADDING_INNER
+        if (!ended) assert (age >= since_start);
+`else
         assert (age >= since_start);
+`endif
         if (input_valid[0]) assert (since_start >= 6'd1);
         if (scaled_valid[0]) assert (since_start >= 6'd2);
         if (distance_valid[0]) assert (since_start >= 6'd3);
@@ -290,6 +338,47 @@ module mutant_pair (
       end
     end
   end
+
+`ifdef PADDING_INNER
+  // Keep a difference while draining behind the last valid step
+  // The difference enters the input stage at fresh 0 and moves one stage per gated edge, so each
+  // stage is invalid before it arrives there, and the own bits of the pass have left before it.
+  always @* begin
+    if (ready && ended) begin
+      assert (!input_valid[0]);
+      if (fresh >= 6'd1) assert (!scaled_valid[0]);
+      if (fresh >= 6'd2) assert (!distance_valid[0]);
+      if (fresh >= 6'd3) assert (!branch_valid[0]);
+      if (fresh >= 6'd4) assert (!acs_valid[0]);
+      if (fresh >= 6'd5) assert (!pair_valid[0]);
+      if (fresh >= 6'd6) assert (!index_valid[0]);
+      if (fresh >= 6'd7) assert (!best_valid[0]);
+      if (fresh >= 6'd8) assert (!llr_own[0]);
+      for (int k = 0; k < 4; k++) begin
+        if (fresh >= 6'(9 + k)) assert (!own_stage[0][k]);
+      end
+      if (fresh < 6'd1) assert (scaled_pad[0] == scaled_pad[1]);
+      if (fresh < 6'd2) assert (distance_zero[0] == distance_zero[1]);
+      if (fresh < 6'd3) assert (branch_metric[0] == branch_metric[1]);
+      if (fresh < 6'd4) assert (decision[0] == decision[1] && delta[0] == delta[1]);
+      if (fresh < 6'd5) assert (survivors[0] == survivors[1] && reliability[0] == reliability[1]);
+      if (fresh < 6'd6) assert (index_survivor[0] == index_survivor[1] && index_reliability[0] == index_reliability[1]);
+      if (fresh < 6'd7) assert (best_decision[0] == best_decision[1] && best_magnitude[0] == best_magnitude[1]);
+      for (int i = 0; i < 16; i++) begin
+        if (fresh < 6'(8 + i)) assert (magnitude_line[0][4*i +: 4] == magnitude_line[1][4*i +: 4]);
+      end
+      if (fresh < 6'd8) assert (llr[0] == llr[1]);
+      for (int j = 0; j < 4; j++) begin
+        if (fresh < 6'(11 - j)) assert (history[0][j] == history[1][j]);
+      end
+      if (fresh < 6'd9) assert (residual[0] == residual[1]);
+      if (fresh < 6'd10) assert (products[0] == products[1]);
+      if (fresh < 6'd11) assert (sums[0] == sums[1]);
+      assert (since_start == 6'd63);
+    end
+  end
+`endif
+
 `endif
 
 endmodule

@@ -5,14 +5,19 @@ set target $::env(MODEL_FILE)
 set module $::env(MODEL_NAME)
 set top $::env(MODEL_TOP)
 set probes [expr {[info exists ::env(MODEL_PROBES)] ? $::env(MODEL_PROBES) : ""}]
+set design [expr {[info exists ::env(MODEL_DESIGN)] ? $::env(MODEL_DESIGN) : "design.json"}]
 
 # Read the RTL with the clock gate cell as a box
 yosys read_verilog -sv -lib tests/rtl_equiv/mutant_boxes.v
 set files {}
-foreach file_name [exec jq -r {.files[]} design.json] {
+foreach file_name [exec jq -r {.files[]} $design] {
   lappend files "$source/[file tail $file_name]"
 }
-yosys read_slang --top $top --ignore-assertions {*}$files
+set defines {}
+foreach define [exec jq -r {(.defines // {}) | to_entries[] | "\(.key)=\(.value)"} $design] {
+  lappend defines -D $define
+}
+yosys read_slang --top $top --ignore-assertions {*}$defines {*}$files
 yosys hierarchy -top $top
 yosys proc
 yosys flatten

@@ -4,7 +4,6 @@
 set -u
 cd "$(dirname "$0")/../.." || exit 1
 
-folder=build/mutants
 limit=1200
 all_checks="drain drain_control padding padding_control drain_miter padding_miter control_miter"
 all_checks="$all_checks padding_segments segments_control padding_running running_control padding_datapath datapath_control datapath_cover"
@@ -12,41 +11,73 @@ checks=$all_checks
 proved=0
 failed=0
 
+# Choose the level and the mutated lanes
+# The sign-off numbers each level's mutants afresh. At srd the drain mutant leaves out lane 0's
+# FIFO and the padding mutant is in lane 2, the last lane. At srd4 the drain mutant leaves out
+# lane 3's FIFO and the padding mutant is in lane 2, which is not the last lane there.
+level=${LEVEL:-srd}
+case "$level" in
+  srd)
+    design=design.json
+    folder=build/mutants
+    drain_lane=${DRAIN_LANE:-0}
+    padding_lane=${PADDING_LANE:-2}
+    ;;
+  srd4)
+    design=designs/srd4.json
+    folder=build/srd4/mutants
+    drain_lane=${DRAIN_LANE:-3}
+    padding_lane=${PADDING_LANE:-2}
+    ;;
+  *)
+    echo "LEVEL is srd or srd4, not $level" >&2
+    exit 1
+    ;;
+esac
+lanes=$(jq -r '.defines.SRD_LANES // 3' "$design")
+last_lane=$((lanes - 1))
+if [ "$padding_lane" -ne "$last_lane" ]; then
+  all_checks="$all_checks segments_cover draining_control draining_cover"
+  checks=$all_checks
+fi
+echo "mutants: level $level, $lanes lanes, drain mutant on lane $drain_lane, padding mutant on lane $padding_lane"
+
 # Signals that the one-copy checks read
 probes="probe_sequencer_rst u_sequencer.rst probe_abort u_sequencer.abort"
 probes="$probes probe_job_state u_sequencer.job_state probe_step_finished u_sequencer.step_finished"
 probes="$probes probe_step_done step_done probe_skid_valid u_llr_out.skid_valid"
-probes="$probes probe_fifo_filled u_llr_out.fifo_filled probe_front_rst gen_lane[2].u_lane.u_front.rst"
-probes="$probes probe_pass_start pass_start probe_step_taken gen_lane[2].u_lane.u_front.step_taken"
-probes="$probes probe_step_next gen_lane[2].u_lane.u_front.step_next probe_sector_len sector_len"
-probes="$probes probe_padded_len padded_len probe_pad gen_lane[2].u_lane.u_front.pad"
-probes="$probes probe_tail gen_lane[2].u_lane.u_front.tail probe_running gen_lane[2].u_lane.u_front.running"
-probes="$probes probe_gate_enable gen_lane[2].u_lane.gate_enable probe_lane_rst unit_rst"
-probes="$probes probe_first_running gen_lane[0].u_lane.u_front.running"
-probes="$probes probe_first_draining gen_lane[0].u_lane.u_front.draining"
-probes="$probes probe_first_finishing gen_lane[0].u_lane.u_front.finishing"
-probes="$probes probe_first_done gen_lane[0].u_lane.u_front.pass_done probe_turn u_llr_out.turn"
+probes="$probes probe_fifo_filled u_llr_out.fifo_filled probe_front_rst gen_lane[$padding_lane].u_lane.u_front.rst"
+probes="$probes probe_pass_start pass_start probe_step_taken gen_lane[$padding_lane].u_lane.u_front.step_taken"
+probes="$probes probe_step_next gen_lane[$padding_lane].u_lane.u_front.step_next probe_sector_len sector_len"
+probes="$probes probe_padded_len padded_len probe_pad gen_lane[$padding_lane].u_lane.u_front.pad"
+probes="$probes probe_tail gen_lane[$padding_lane].u_lane.u_front.tail probe_running gen_lane[$padding_lane].u_lane.u_front.running"
+probes="$probes probe_gate_enable gen_lane[$padding_lane].u_lane.gate_enable probe_lane_rst unit_rst"
+probes="$probes probe_left_running gen_lane[$drain_lane].u_lane.u_front.running"
+probes="$probes probe_left_draining gen_lane[$drain_lane].u_lane.u_front.draining"
+probes="$probes probe_left_finishing gen_lane[$drain_lane].u_lane.u_front.finishing"
+probes="$probes probe_left_done gen_lane[$drain_lane].u_lane.u_front.pass_done probe_turn u_llr_out.turn"
 
-# Signals of the last lane, the output unit, the sequencer and the capture that padding_running reads
-last=gen_lane[2].u_lane
-probes="$probes probe_step $last.u_front.step probe_last_step $last.u_front.last_step"
-probes="$probes probe_position $last.u_front.position probe_head $last.u_front.head"
-probes="$probes probe_entry_loaded $last.u_front.entry_loaded probe_almost_full $last.u_front.almost_full"
-probes="$probes probe_feed_valid $last.u_front.feed_valid probe_advance $last.u_front.advance"
-probes="$probes probe_draining $last.u_front.draining probe_finishing $last.u_front.finishing"
-probes="$probes probe_drain_count $last.u_front.drain_count probe_done $last.u_front.pass_done"
-probes="$probes probe_queue_valid $last.u_front.queue_valid probe_word_done $last.u_residual.word_done"
-probes="$probes probe_input_valid $last.u_scale.input_valid probe_scaled_valid $last.u_scale.scaled_valid"
-probes="$probes probe_distance_valid $last.u_branch.distance_valid probe_branch_valid $last.u_branch.branch_valid"
-probes="$probes probe_acs_valid $last.u_acs.acs_valid probe_pair_valid $last.u_best.pair_valid"
-probes="$probes probe_index_valid $last.u_best.index_valid probe_best_valid $last.u_best.best_valid"
-probes="$probes probe_lead $last.u_output.lead probe_address $last.u_output.address"
-probes="$probes probe_output_position $last.u_output.position probe_llr_own $last.u_output.llr_own"
-probes="$probes probe_llr_beat_end $last.u_output.llr_beat_end probe_flags $last.u_output.flags"
-probes="$probes probe_own_stage $last.u_residual.own_stage probe_flags_residual $last.u_residual.flags_residual"
-probes="$probes probe_flags_partial $last.u_residual.flags_partial probe_flags_product $last.u_residual.flags_product"
-probes="$probes probe_flags_sum $last.u_residual.flags_sum probe_fifo_full u_llr_out.fifo_almost_full"
-probes="$probes probe_fifo_count u_llr_out.fifo_count[2] probe_flush u_sequencer.flush"
+# Signals of the mutated lane, the output unit, the sequencer and the capture that padding_running reads
+mutated=gen_lane[$padding_lane].u_lane
+probes="$probes probe_step $mutated.u_front.step probe_last_step $mutated.u_front.last_step"
+probes="$probes probe_position $mutated.u_front.position probe_head $mutated.u_front.head"
+probes="$probes probe_entry_loaded $mutated.u_front.entry_loaded probe_almost_full $mutated.u_front.almost_full"
+probes="$probes probe_feed_valid $mutated.u_front.feed_valid probe_advance $mutated.u_front.advance"
+probes="$probes probe_draining $mutated.u_front.draining probe_finishing $mutated.u_front.finishing"
+probes="$probes probe_drain_count $mutated.u_front.drain_count probe_done $mutated.u_front.pass_done"
+probes="$probes probe_queue_valid $mutated.u_front.queue_valid probe_word_done $mutated.u_residual.word_done"
+probes="$probes probe_input_valid $mutated.u_scale.input_valid probe_scaled_valid $mutated.u_scale.scaled_valid"
+probes="$probes probe_distance_valid $mutated.u_branch.distance_valid probe_branch_valid $mutated.u_branch.branch_valid"
+probes="$probes probe_acs_valid $mutated.u_acs.acs_valid probe_pair_valid $mutated.u_best.pair_valid"
+probes="$probes probe_index_valid $mutated.u_best.index_valid probe_best_valid $mutated.u_best.best_valid"
+probes="$probes probe_lead $mutated.u_output.lead probe_address $mutated.u_output.address"
+probes="$probes probe_output_position $mutated.u_output.position probe_llr_own $mutated.u_output.llr_own"
+probes="$probes probe_llr_beat_end $mutated.u_output.llr_beat_end probe_flags $mutated.u_output.flags"
+probes="$probes probe_own_stage $mutated.u_residual.own_stage probe_flags_residual $mutated.u_residual.flags_residual"
+probes="$probes probe_flags_partial $mutated.u_residual.flags_partial probe_flags_product $mutated.u_residual.flags_product"
+probes="$probes probe_flags_sum $mutated.u_residual.flags_sum probe_fifo_full u_llr_out.fifo_almost_full"
+probes="$probes probe_fifo_count u_llr_out.fifo_count[$padding_lane] probe_flush u_sequencer.flush"
+probes="$probes probe_start_step $mutated.u_front.start_step"
 probes="$probes probe_seg_first u_sequencer.seg_first probe_seg_end u_sequencer.seg_end"
 probes="$probes probe_capture_armed u_capture.armed probe_capture_taking u_capture.taking"
 probes="$probes probe_capture_pending u_capture.pad_pending"
@@ -98,19 +129,38 @@ build_model() {
   rm -rf "$copy"
   mkdir -p "$copy"
   cp -r rtl "$copy/"
+  local defines=""
   if [ -n "$patch" ]; then
     patch -s -p1 -d "$copy" < "tests/rtl_equiv/mutants/$patch.patch" || return 1
   fi
-  MODEL_RTL="$copy/rtl" MODEL_FILE="$target" MODEL_NAME="$module" MODEL_PROBES="$list" \
-    yosys -q -l "${target%.il}.log" -c tests/rtl_equiv/mutant_model.tcl > /dev/null 2>&1
+  if [ "$patch" = drain ]; then
+    defines="SRD_MUTANT_LANE=$drain_lane"
+  elif [ "$patch" = padding ]; then
+    defines="SRD_MUTANT_LANE=$padding_lane"
+  fi
+  MODEL_RTL="$copy/rtl" MODEL_DESIGN="$design" MODEL_DEFINES="$defines" MODEL_FILE="$target" MODEL_NAME="$module" \
+    MODEL_PROBES="$list" yosys -q -l "${target%.il}.log" -c tests/rtl_equiv/mutant_model.tcl > /dev/null 2>&1
 }
 
 # Build a formal model of one unit of the RTL
 # Usage: build_unit FILE MODULE TOP PROBES [GROUPS]
 build_unit() {
   local target=$1 module=$2 top=$3 list=$4 sets=${5:-}
-  MODEL_RTL=rtl MODEL_FILE="$target" MODEL_NAME="$module" MODEL_TOP="$top" MODEL_PROBES="$list" \
-    MODEL_GROUPS="$sets" yosys -q -l "${target%.il}.log" -c tests/rtl_equiv/mutant_unit.tcl > /dev/null 2>&1
+  MODEL_RTL=rtl MODEL_DESIGN="$design" MODEL_FILE="$target" MODEL_NAME="$module" MODEL_TOP="$top" \
+    MODEL_PROBES="$list" MODEL_GROUPS="$sets" yosys -q -l "${target%.il}.log" -c tests/rtl_equiv/mutant_unit.tcl > /dev/null 2>&1
+}
+
+# Write the lane settings that the harnesses include
+# Usage: write_lanes FOLDER
+write_lanes() {
+  {
+    echo "\`define LANES $lanes"
+    echo "\`define DRAIN_LANE $drain_lane"
+    echo "\`define PADDING_LANE $padding_lane"
+    if [ "$padding_lane" -ne "$last_lane" ]; then
+      echo "\`define PADDING_INNER"
+    fi
+  } > "$1/mutant_lanes.vh"
 }
 
 # Run one proof and judge it
@@ -162,6 +212,9 @@ for check in $checks; do
   case "$check" in
     drain|drain_control|padding|padding_control|drain_miter|padding_miter|control_miter) ;;
     padding_segments|segments_control|padding_running|running_control|padding_datapath|datapath_control|datapath_cover) ;;
+    segments_cover|draining_control|draining_cover)
+      [ "$padding_lane" -ne "$last_lane" ] || stop "$check needs a padding mutant on a lane other than the last"
+      ;;
     *)
       echo "usage: $0 [CHECK ...], CHECK one of: $all_checks" >&2
       stop "unknown check '$check'"
@@ -179,8 +232,9 @@ for check in $checks; do
   rm -rf "$work"
   mkdir -p "$work"
   echo "building the models of $check in $work"
+  write_lanes "$work"
   case "$check" in
-    padding_segments|segments_control)
+    padding_segments|segments_control|segments_cover)
       build_unit "$work/sequencer.il" sequencer_design srd_sequencer "$sequencer_probes" || stop "$check: the sequencer model does not build, see $work/sequencer.log"
       cp tests/rtl_equiv/mutant_segments.sv tests/rtl_equiv/mutant_segments.sby "$work/"
       if [ "$check" = segments_control ]; then
@@ -189,7 +243,7 @@ for check in $checks; do
         prove "$check" "$work" mutant_segments.sby "$check" PASS
       fi
       ;;
-    padding_datapath|datapath_control|datapath_cover)
+    padding_datapath|datapath_control|datapath_cover|draining_cover)
       build_unit "$work/lane.il" lane_datapath srd_lane "$lane_probes" "$groups" || stop "$check: the datapath model does not build, see $work/lane.log"
       cp tests/rtl_equiv/mutant_pair.sv tests/rtl_equiv/mutant_pair.sby "$work/"
       if [ "$check" = datapath_control ]; then
@@ -198,10 +252,10 @@ for check in $checks; do
         prove "$check" "$work" mutant_pair.sby "$check" PASS
       fi
       ;;
-    drain|drain_control|padding|padding_control|padding_running|running_control)
+    drain|drain_control|padding|padding_control|padding_running|running_control|draining_control)
       build_model "$work/design.il" srd_design "" "$probes" || stop "$check: the design model does not build, see $work/design.log"
       cp tests/rtl_equiv/mutant_check.sv tests/rtl_equiv/mutant_check.sby "$work/"
-      if [ "$check" = drain_control ] || [ "$check" = running_control ]; then
+      if [ "$check" = drain_control ] || [ "$check" = running_control ] || [ "$check" = draining_control ]; then
         prove "$check" "$work" mutant_check.sby "$check" UNKNOWN
       elif [ "$check" = padding_control ]; then
         prove "$check" "$work" mutant_check.sby "$check" FAIL
