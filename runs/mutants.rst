@@ -16,6 +16,8 @@ of f8f3277, passed the mutants group with the same two survivors, 3
 (``rtl/srd_llr_out.sv`` line 169) and 97 (``rtl/srd_lane_front.sv`` line
 323). The sign-off of run R6 numbers the second one 98, with the same
 change at the same line, and passed with 29 of 30 and 19 of 20 caught.
+On the four-lane derivative ``srd4``, run F3 proves the two survivors of
+run R16's sign-off (3 and 109) equivalent too.
 
 Run M5
 ------
@@ -338,6 +340,156 @@ mutant's patch uses. The combination of the three lemmas is argued above by
 hand, not checked by a tool. ``padding``, ``padding_miter`` and
 ``drain_miter`` were not rerun and stay undecided, and ``padding_running``
 replaces ``padding``.
+
+Run F3, four lanes
+------------------
+
+The sign-off of run R16 ran the mutants group on ``srd4``, the frozen RTL
+with ``SRD_LANES`` = 4. It caught 29 of 30 mutants over all modules (3 more
+proved equivalent by the sign-off) and 19 of 20 in control logic, with two
+survivors:
+
+======  ======================================  ====================================
+Mutant  Change (``mutants.csv`` of R16)         Difference from srd's survivor
+======  ======================================  ====================================
+3       ``u_llr_out.fifo_filled[3]`` stuck at   lane 3's FIFO, the last lane's, is
+        0 in the drain check                    left out, where srd leaves out lane 0
+        (``rtl/srd_llr_out.sv`` line 169)
+109     ``gen_lane[2].u_lane.u_front``:         lane 2 is not the last lane at four
+        ``step_taken`` stuck at 1 as the        lanes, and only the padding flag
+        condition of the flag update, in        takes the change
+        the logic of ``pad``
+        (``rtl/srd_lane_front.sv`` line 323)
+======  ======================================  ====================================
+
+Run F3 checks both at four lanes with the scripts of commit d797c12, on
+the frozen RTL. Both are equivalent to the design, with the model
+approximations of run F1 and, for 109, the same hand-argued steps as run
+F2.
+
+Running the checks at four lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``LEVEL=srd4 bash tests/rtl_equiv/mutants.sh [CHECK ...]`` runs the checks
+on ``srd4``. The level selects the design file (``designs/srd4.json``),
+whose defines reach every model, and the work folder
+``build/srd4/mutants``. The lane count comes from the define, and the
+model clocks every lane's gated flip-flops. The lane left out of the drain
+check and the lane of the padding mutant are settings, 0 and 2 at ``srd``
+and 3 and 2 at ``srd4``, and ``DRAIN_LANE`` and ``PADDING_LANE`` override
+them. The patches take the lane from the define ``SRD_MUTANT_LANE``. Without
+``LEVEL`` the script runs ``srd`` as before.
+
+When the padding mutant is not on the last lane, the three padding lemmas
+take an inner-lane form, and three checks are added: ``segments_cover``,
+``draining_control`` and ``draining_cover``.
+
+Drain check at four lanes (3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The argument of run F1 does not depend on which lane is left out, and
+``drain`` proves it for lane 3 in 6 s with the same four facts. Every lane
+is done outside JOB_LANES and at every pass start, so lane 3 pushes no beat
+in the cycle before the sequencer reads the flag, and a beat that it pushed
+earlier holds ``llr_valid`` or the skid register high. Mutant 3 is
+equivalent to the design.
+
+Padding flag of an inner lane (109)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At four lanes the claim of run F2 that the flags agree whenever the lane
+is out of idle is false for lane 2. A draining lane stands on the step 31
+past its segment's end, and an inner lane's segment end plus 32 can be the
+sector length. This happens whenever lane 3 holds exactly one unit, at 62,
+80, 98 and 116 groups. ``segments_cover`` reaches it in the sequencer at
+98 groups (392 samples, 6 units), where lane 2's segment is samples 288 to
+359. The mutant then sets its padding flag in the first draining cycle,
+and the flag stays set until the next pass start or lane reset.
+``draining_control``, which compares the flags while draining too, fails
+its induction on such a state.
+
+The difference reaches the datapath only through the padding flag of
+invalid steps, which the draining advances push in after the last valid
+step of the pass. The three lemmas therefore take this form for an inner
+lane:
+
+- ``padding_segments`` proves on the sequencer that the lane's segment
+  starts and ends on multiples of 72, that its end plus 32 is never the
+  padded length, and that the padded length is a multiple of 8. The
+  sequencer takes any sector length there, and above 16,380 groups the
+  padded length wraps, so the padded length is not held to a multiple
+  of 72.
+- ``padding_running`` proves that the padding flags agree while the lane
+  runs and the tail flags agree while it is out of idle. A flag difference
+  at an open gate comes only with a lane reset, a pass start, or a
+  draining advance at least 63 gated edges after the pass start (a pass
+  has at least 103 steps), and no valid step follows it before the next
+  pass start or lane reset.
+- ``padding_datapath`` also lets the flags differ on those draining
+  advances. It proves the outputs equal, and that such a difference trails
+  the pass's last valid step. It reaches each stage only after that stage
+  has become invalid, and no own bit is left by then. The earlier
+  differences of the pass have aged out when it enters.
+
+The sign-off's mutant changes the padding flag alone. The checks keep both
+flags beside the lane's own, as run F2 does, and prove the tail flags
+equal wherever the lane reads them, so they cover the mutant as it stands.
+
+Results
+~~~~~~~
+
+=================  ==================================  =======================  =======  ==============================
+Check              Property                            Engine                   Time     Outcome
+=================  ==================================  =======================  =======  ==============================
+drain              one copy, lane 3 left out           k-induction, depth 3     6 s      proved
+drain_control      drain flag without the output       k-induction, depth 3     7 s      induction fails
+                   register
+padding_segments   sequencer alone, inner lane's       k-induction, depth 40    6 s      proved
+                   segment and lengths
+segments_control   start length differs from the       BMC, depth 40            1 s      counterexample at step 37
+                   padded length
+segments_cover     segment end plus 32 equals the      cover, depth 40          2 s      reached at step 37
+                   sector length
+padding_running    one copy, inner form, front-end     k-induction, depth 3     8 s      proved
+                   facts
+running_control    no stall on a step of 0 modulo 4    k-induction, depth 3     6 s      induction fails
+draining_control   padding flags compared while        k-induction, depth 3     8 s      induction fails
+                   draining
+padding_control    flags compared in every cycle       PDR (ABC)                11 s     counterexample at step 4
+padding_datapath   two datapath copies, differences    k-induction, depth 2     70 s     proved
+                   also while draining
+datapath_control   padding flags may also differ on a  BMC, depth 12            288 s    counterexample at step 7
+                   valid step
+datapath_cover     own bit within 63 gated edges of a  cover, depth 44          57 s     reached at step 42
+                   difference
+draining_cover     own bit in the LLR register while   cover, depth 80          614 s    reached at step 66
+                   a draining difference is on its
+                   way
+control_miter      miter, bit 0 of the captured        PDR (ABC)                180 s    counterexample at step 29
+                   samples inverted
+=================  ==================================  =======================  =======  ==============================
+
+The smtbmc checks used yices. Every check ran on one solver thread, at
+most two at a time, while a layout run held most of the machine.
+``control_miter`` shows that the four-lane miter finds a difference that
+reaches a port, as at three lanes.
+
+``padding``, ``drain_miter`` and ``padding_miter`` were not run at four
+lanes. ``padding_running`` replaces ``padding``, and the miters were
+undecided at three lanes. The proofs cover functional mode from the first
+channel reset, with the fabric side and the macros free. Scan and
+metastability are not modelled, the lemmas are combined by hand, and the
+assumption about the fabric side's command kind is read from the RTL, as
+in run F2.
+
+The three-lane checks give the results of run F2 with the changed scripts:
+``padding_segments`` 3 s, ``padding_running`` 7 s and
+``padding_datapath`` 39 s proved, ``datapath_control`` a counterexample in
+278 s, ``datapath_cover`` reached in 54 s, ``drain`` 7 s proved,
+``drain_control`` 5 s induction fails and ``padding_control`` a
+counterexample in 10 s. ``segments_control`` and ``running_control`` fail
+as they must, and the log ends with ``mutants: 10 passed, 0 failed or
+undecided``.
 
 Run M2
 ------
