@@ -137,8 +137,10 @@ Open points:
   to the machine by hand. What holds the router's memory is not known
   (it follows the first pass's progress, not the thread count), and
   srd4's route does not fit with room.
-- Two mutants survive srd4's bench (3 and 109 in its numbering, R16); they
-  have not been proved equivalent at four lanes.
+- Two mutants survive srd4's bench (3 and 109 in its numbering, R16).
+  Run F3 (`runs/mutants.rst`, `LEVEL=srd4 bash tests/rtl_equiv/mutants.sh`)
+  proves both equivalent at four lanes, with the model approximations of
+  run F1 and, for 109, two steps argued by hand as in run F2.
 - DRC windows on srd4's layout have not been drawn.
 
 - Release 1.1's flow does not repeat exactly: its tree stage's
