@@ -30,9 +30,11 @@ if {[info exists ::env(HOLD_REPORT)]} {
 # repair_timing -hold names each buffer that it inserts holdN, inside the
 # module of its load where it has one. The other buffers of the resizer carry
 # other prefixes (wire, max_length, load_slew and place in run R10), and the
-# hold counts of the repair logs match the holdN names stage by stage.
+# hold counts of the repair logs match the holdN names stage by stage. The
+# ECO names the buffers that it puts ahead of endpoints that the repair left
+# eco_hold_ROUND_N.
 proc is_hold_buffer {inst} {
-  return [regexp {(^|/)hold[0-9]+$} [$inst getName]]
+  return [regexp {(^|/)(hold[0-9]+|eco_hold_[0-9]+_[0-9]+)$} [$inst getName]]
 }
 
 # Read the hold buffers of the earlier stages
