@@ -64,7 +64,7 @@ a fresh clone of fac730c, uninterrupted, SIGNOFF PASS (``route_r14.rst``),
 and f555b68 holds its record. R15 is release 1.1: ``make signoff`` with
 ``--release`` in a fresh clone of f555b68, uninterrupted, SIGNOFF PASS
 (``release_r15.rst``); its database is not R14's, byte for byte.
-T1's, R11's, R12's, R14's and R15's routed hold is at the fast corner alone with the sign-off's
+T1's, R11's, R12's, R14's, R15's, R16's and R17's routed hold is at the fast corner alone with the sign-off's
 constraints, in func mode, where the earlier runs' routed figures are the
 flow's own with both corners loaded (about 1 ps lower).
 
@@ -141,6 +141,10 @@ R16    654a13e      tree             +8.84   0       +13.34
 R16    (srd4)       global route     +10.15  0       +8.79   0
 R16                 detailed route   +19.91  0       -3.70           0
 R16                 ECO, final       +19.91  0       +7.02   0      0
+R17    584651f      tree             +10.30  0       +13.56
+R17    (srd4)       global route     +10.37  0       +13.05  0
+R17                 detailed route   +10.2   0       +1.82           0
+R17                 ECO, final       +10.25  0       +6.48   0      0         110,817     15,559
 =====  ===========  ===============  ======  ======  ======  =====  ========  ==========  =========
 
 Figures at the tree and global route are on estimated wires, those after
@@ -153,10 +157,11 @@ the wire estimates against extraction and trial T1 (R10's placement with
 1.1's tree and global route, the fitted layers included), ``route_r11.rst``
 R11 and the three starts of it that were stopped, ``route_r12.rst`` R12,
 ``release_r13.rst`` R13, ``route_r14.rst`` R14, ``release_r15.rst`` R15,
-``record_r16.rst`` R16 (srd4's record run; its own checks failed on
+``record_r17.rst`` R17 (srd4's second record run, on its second tree
+plan, with the ECO in rounds), ``record_r16.rst`` R16 (srd4's record run; its own checks failed on
 ``clk_ch`` insertion and func hold), ``repeat.rst`` the repeatability of
 placement repair and the tree, ``tree_srd4.rst`` srd4's tree trials T0 to
-T5, ``srd4_floorplan.rst`` srd4's floorplan at global route, ``place_fences.rst``
+T8, ``srd4_floorplan.rst`` srd4's floorplan at global route, ``place_fences.rst``
 trial L1, ``slew_fanout.rst`` the fanout bound and ``eco_kept_wires.rst``
 the kept-wire ECO trial, and
 ``clock_tree.rst`` the change of the tree between R1 and R2. R7 is ``make
