@@ -367,8 +367,22 @@ VDD    20, 70, 120, 170, 220, 270              23.4, 73.4, 123.4, 173.4
 VSS    45, 95, 145, 195, 245, 295              48.4, 98.4, 148.4
 =====  ======================================  ========================
 
-``srd4`` is not yet released. Its first whole build, the record run R16,
-missed the specification's clock insertion delay: ``clk_ch`` reaches its
-latest sink 355.6 ps after the port at SS (limit 350 ps), with 65.3 ps of
-skew at SS and 69.3 ps at FF (limit 80 ps), and 263.6 ps at FF. Do not
-balance an SoC to these figures; the release will give its own.
+``srd4`` is not yet released. Its record run R17 gives the figures below;
+the release run will give its own, and an SoC must be balanced to those.
+Note that ``srd4``'s tree differs from ``srd``'s: its trunks are routed on
+M6 and M7, and its insertion delay is not ``srd``'s.
+
+.. table:: Clock figures of srd4's record run R17 (final design, extracted, clock reports)
+
+   =======  ======  ======  ==========  ==========  ==========  =======
+   Clock    Corner  Sinks   Earliest    Mean        Latest      Skew
+                            (ps)        (ps)        (ps)        (ps)
+   =======  ======  ======  ==========  ==========  ==========  =======
+   clk_ch   slow    15,789  285.2       300.4       327.2       42.0
+   clk_ch   fast    15,789  184.1       200.4       225.5       41.4
+   clk_fab  slow    370     123.5       126.6       129.8       6.2
+   clk_fab  fast    370     82.0        85.1        88.3        6.3
+   =======  ======  ======  ==========  ==========  ==========  =======
+
+The first whole build of ``srd4``, run R16, missed the insertion delay
+(355.6 ps at SS) and the sign-off's clock slew, and is not to be used.
