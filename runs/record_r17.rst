@@ -168,4 +168,36 @@ Layout
 Sign-off
 --------
 
-The sign-off had not ended when this was written.
+The sign-off ended at 06:17, 223 minutes after the start::
+
+    SIGNOFF PASS srd4: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The record group wrote srd4's 16 figures to ``runs/signoff.csv``, which
+the commit after this run holds. The main figures:
+
+=========================  ============  ============
+Figure                     R17           R16
+=========================  ============  ============
+setup slack (SS)           +10.25 ps     +19.91 ps
+hold slack (FF)            +7.28 ps      not ended
+clock latency (SS)         278.2 ps      --
+clock skew                 39.6 ps       --
+clock slew (TT)            45.8 ps       61.95 ps
+port skew                  11.2 ps       --
+power                      71.75 mW      --
+IR drop                    2.40%         --
+wire length                826,362 um    --
+router violations          0             0
+cell area                  15,564.7 um2  --
+=========================  ============  ============
+
+The sign-off reads its clock latency and skew over the registers without
+the derate that the clock reports carry. The hold slack at FF is the
+sign-off's (+7.28 ps in both modes); ``hold_margin.tcl`` read +6.48 ps in
+func mode on the ECO's extraction. The mutants group kept the two
+survivors that run F3 proves equivalent (``mutants.rst``), numbered 3 and
+108 in this run. The drc deck ran on 128 of the die's 640 windows, with no
+judged marker. The project's own checks passed (0 failed): scan shift 16
+of 16 chains, the four-state reset check 18 of 18, clock, utilization and
+Vt targets, hold in both modes at the fast corner alone, the hold-buffer
+count, and the view check with its self-test.

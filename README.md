@@ -25,7 +25,7 @@ A release is named by its commit. The repository holds no tags.
 |---|---|---|---|
 | 1.0 | fba9837 | R9 (`--record`, of 5bfbfed), R10 (`--release`) | the first signed-off design |
 | 1.1 | f555b68 | R14 (`--record`, of fac730c), R15 (`--release`); earlier candidates R12 (`--record` of d9f592c, SIGNOFF PASS) and R13 (`--release` of 27fc425, SIGNOFF FAIL, two opens) | the flow alone, with the RTL, pins, abstract and testbench of 1.0: a fanout bound at placement repair, scan chains reordered by clock leaf after the tree, hold repaired by class of path, a last setup repair at global route, an ECO that judges hold as the sign-off does (repairing below 6.5 ps), repairs setup below 10 ps and routes only the changed nets with the other wires kept, and the hold buffers counted by class |
-| 1.2 | not yet released | R16 (`--record` of `srd4`, commit 654a13e: the sign-off's clock slew failed, and own checks on `clk_ch` insertion, func hold and a view-check bug); R17 (`--record` of `srd4`, started from commit 76bd148 and moved to 584651f, which changes only the ECO, before its ECO stage) running; `srd`'s record run and both release runs not yet run | the four-lane derivative `srd4` (`make LEVEL=srd4`) beside `srd`, from the RTL of fba9837; mirroring in a fresh session, so that placement repair and the tree repeat exactly; `srd4`'s tree: far registers moved or given their own leaf, the column between the first two sample banks on the west subtree, trunks on M6 and M7; the ECO in rounds judged on extraction |
+| 1.2 | not yet released | R16 (`--record` of `srd4`, commit 654a13e: the sign-off's clock slew failed, and own checks on `clk_ch` insertion, func hold and a view-check bug); R17 (`--record` of `srd4`, started from commit 76bd148 and moved to 584651f, which changes only the ECO, before its ECO stage): SIGNOFF PASS, own checks passed, record rows in the commit that follows it; `srd`'s record run and both release runs not yet run | the four-lane derivative `srd4` (`make LEVEL=srd4`) beside `srd`, from the RTL of fba9837; mirroring in a fresh session, so that placement repair and the tree repeat exactly; `srd4`'s tree: far registers moved or given their own leaf, the column between the first two sample banks on the west subtree, trunks on M6 and M7; the ECO in rounds judged on extraction |
 
 ## Status
 
@@ -104,13 +104,16 @@ What the sign-off does not judge, or only estimates, as it says itself:
 
 Open points:
 
-- Release 1.2 is not finished. srd4's record run R16 (commit 654a13e)
-  did not pass; R17 (`--record` of srd4) was running when this was
-  written. R17 started from commit 76bd148, and its checkout was moved to
+- Release 1.2 is not finished. srd4's record run R17
+  (`runs/record_r17.rst`) gave SIGNOFF PASS with the project's own checks
+  passed: setup +10.25 ps at SS, hold +7.28 ps at FF, `clk_ch` 327.2 ps
+  latest at SS with 42.0 ps of skew, clock slew 45.8 ps, 71.75 mW, 2.40%
+  drop. R17 started from commit 76bd148, and its checkout was moved to
   584651f, which changes only the ECO script and documents, while its
-  global route ran, so its ECO stage runs 584651f's script and every
-  stage of both commits has the same inputs up to the ECO. srd's record run of 1.2's flow, commit B with the
-  record rows, and the release runs of srd4 and srd from commit B are to
+  global route ran, so its ECO stage ran 584651f's script and every stage
+  of both commits has the same inputs up to the ECO. Its record rows are
+  committed (commit B of 1.2 for srd4). srd's record run of 1.2's flow
+  and the release runs of srd4 and srd are to
   come. srd's clock figures, views and abstract after 1.2's flow have
   not yet been compared with 1.1's: srd on 1.2's flow was built only to
   global route (run S12, `runs/repeat.rst`), where it read R14's slacks
@@ -124,17 +127,18 @@ Open points:
   own checks: `clk_ch`'s insertion delay at SS was 355.6 ps against the
   350 ps limit, func-mode hold at the fast corner alone +3.26 ps against
   the 5 ps target (the ECO had read +7.02 ps), and the view check (a path
-  bug, since fixed). Commit 76bd148 answers each at its cause
+  bug, since fixed). Commits 76bd148 and 584651f answer each at its cause
   (`runs/tree_srd4.rst`, second plan; `runs/record_r16.rst`, last
   section): the column of registers between srd4's first two sample banks
   joins the west subtree, srd4's clock trunks run on M6 and M7, registers
-  that no leaf reaches get a leaf buffer of their own, and the ECO runs in
-  rounds, each judged on the previous round's extraction. Their routed
-  result is that of the record run R17, which was running when this was
-  written.
+  that no leaf reaches get a leaf buffer of their own, and the ECO checks
+  its hold repair on the extraction and runs in rounds, each judged on the
+  previous round's extraction. R17 met all
+  of them (above).
 - The detailed router peaked at 43.9 GB and the ECO at 46.5 GB on srd4
-  (R16), on a machine of 47 GB: the ECO ran only with a swap file added
-  to the machine by hand. What holds the router's memory is not known
+  (R16; R17: 43.3 and 46.5 GB, with up to 1.5 GB swapped), on a machine
+  of 47 GB: the ECO ran only with a swap file added to the machine by
+  hand. What holds the router's memory is not known
   (it follows the first pass's progress, not the thread count), and
   srd4's route does not fit with room.
 - Two mutants survive srd4's bench (3 and 109 in its numbering, R16).
@@ -220,6 +224,10 @@ by `make LEVEL=srd4` from the same checkout, flow and RTL (fba9837's, at
 - The detailed router's memory follows how much of the first pass is
   routed, not the thread count (`flow/scripts/route.tcl`); every stage's
   log ends with its peak memory.
+
+- srd4's record run R17 (`runs/record_r17.rst`, record rows in
+  `runs/signoff.csv`) gave SIGNOFF PASS, with the project's own checks
+  passed.
 
 What is open for 1.2 is listed under open points below.
 
