@@ -384,5 +384,10 @@ M6 and M7, and its insertion delay is not ``srd``'s.
    clk_fab  fast    370     82.0        85.1        88.3        6.3
    =======  ======  ======  ==========  ==========  ==========  =======
 
+In R17 the sign-off read +10.25 ps of setup at SS and +7.28 ps of hold
+at FF inside the block, 71.75 mW for the workload at TT (44.7 mW of it in
+the SRAMs, from their stated power) and a worst static drop of 2.40% with
+the bump array above.
+
 The first whole build of ``srd4``, run R16, missed the insertion delay
 (355.6 ps at SS) and the sign-off's clock slew, and is not to be used.

@@ -191,6 +191,40 @@ router violations          0             0
 cell area                  15,564.7 um2  --
 =========================  ============  ============
 
+Against srd's release 1.1 (R15, ``release_r15.rst``), on the same flow
+but for srd4's tree settings and the ECO's check on the extraction:
+
+=====================================  ==================  ==================
+Figure                                 R15 (srd, 1.1)      R17 (srd4)
+=====================================  ==================  ==================
+sign-off verdict                       PASS, 29 passed     PASS, 28 passed
+setup, SS, sign-off                    +14.064 ps          +10.251 ps
+hold, FF, sign-off, both modes         +7.091 ps           +7.278 ps
+hold margin, own check, func / shift   +7.09 / +7.09 ps    +6.48 / +10.79 ps
+hold buffers                           2,718               2,533
+standard cells (final cell report)     89,066              110,817
+cell area, sign-off                    12,403.3 um2        15,564.7 um2
+power, workload at TT                  68.64 mW            71.75 mW
+wire length                            672,503 um          826,362 um
+clk_ch insertion / skew, SS            335.4 / 56.1 ps     327.2 / 42.0 ps
+clk_ch insertion / skew, FF            233.0 / 50.5 ps     225.5 / 41.4 ps
+clk_fab insertion / skew, SS           125.6 / 14.4 ps     129.8 / 6.2 ps
+clk_fab insertion / skew, FF           91.5 / 15.3 ps      88.3 / 6.3 ps
+clock slew, sign-off (limit 60 ps)     59.6 ps             45.8 ps
+IR drop, worst                         1.83%               2.40%
+SLVT share                             22.73%              23.1%
+router markers                         0                   0
+ECO                                    1 Vt swap, 2 hold   1 Vt swap, 5 hold
+                                       buffers, 66 nets    buffers, 71 nets
+                                       routed              dropped and routed
+``make signoff``                       138 min             223 min
+=====================================  ==================  ==================
+
+The sign-off counts 110,958 placed cells in R17, fill and taps left out.
+srd4's drop (2.40%) is higher than srd's (1.83%) and within the
+specification's 3%; where on the die it peaks was not read for this
+record.
+
 The sign-off reads its clock latency and skew over the registers without
 the derate that the clock reports carry. The hold slack at FF is the
 sign-off's (+7.28 ps in both modes); ``hold_margin.tcl`` read +6.48 ps in
