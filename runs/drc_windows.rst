@@ -89,3 +89,49 @@ draws' rate, each further seed of about 25 minutes adds some 5 windows, so
 the remaining 155 windows to nine tenths are out of reach by seeds; the
 drc group does not offer a draw of chosen windows. What the windows not
 drawn hold was not examined.
+
+srd4, record run R17
+--------------------
+
+srd4 is not yet released, so its windows were drawn on the layout of its
+record run R17 (commit 584651f, ``runs/record_r17.rst``), which the
+release run rebuilds. ``signoff run signoff/srd4.toml --only drc --seed N
+-j 3 --out build/signoff/drc_seedN`` ran in R17's clone with R17's build
+tree (its ``build/`` is a link to ``/var/cache/srd-r17``), seeds 2 to 4 side by side after R17's sign-off, each in about 31
+minutes. The die has 640 windows::
+
+    die 314.928 by 196.83 um, 32 by 20 = 640 windows of 9.841 by 9.841 um
+    run                                       windows   new  covered  markers    stock
+    /var/cache/srd-r17/signoff/srd4               128   128      128        0    79393 pass
+    /var/cache/srd-r17/signoff/drc_seed2          128    82      210        0    77575 pass
+    /var/cache/srd-r17/signoff/drc_seed3          128    60      270        0    78814 pass
+    /var/cache/srd-r17/signoff/drc_seed4          128    32      302        0    77978 pass
+    draws per window, north at the top, west at the left
+        .....3111...2.12.12112..........
+        ....111...113212131213131111....
+        ....12221321.124.3221.232.1.....
+        ....12213112112221.11.12211..1..
+        ....1.131..1.23...113112.1......
+        ......1..3212.1...1..1.1........
+        .....1..11312132322323312...1...
+        .1.2122223231.122.3..3122..121..
+        .12.2121231131123112233112133111
+        ..2132211132333.233112212.1111.1
+        ..11212.2.2111121.21.3211211....
+        ....21.31.....3423.....3.2.11...
+        ....1.1.1....2222......1..1.....
+        ....21........11232....2........
+        ....3.2.3.....2.211....1........
+        .....12.......2222......2.1.....
+        ...1..211....112321....11211....
+        ......1......242131....2.3.1....
+        ..............21312....111.1....
+        ........3.....132......1.1......
+    drc_windows: 302 of 640 windows covered (47.2%)
+
+Every draw passed, with no marker outside the 17 rules that stock blocks
+break too (77,575 to 79,393 stock markers a draw). Four draws cover 302
+of the 640 windows (47.2%), and the new windows per draw fell from 82 to
+32, as on srd's layout. The rows over the SRAM macros along the south
+edge, and the west and east edges, are again the least drawn. Further
+seeds were not run.

@@ -145,7 +145,10 @@ Open points:
   Run F3 (`runs/mutants.rst`, `LEVEL=srd4 bash tests/rtl_equiv/mutants.sh`)
   proves both equivalent at four lanes, with the model approximations of
   run F1 and, for 109, two steps argued by hand as in run F2.
-- DRC windows on srd4's layout have not been drawn.
+- DRC windows on srd4: the sign-off's draw and seeds 2 to 4 on R17's
+  layout cover 302 of its 640 windows (47.2%), with no judged marker
+  (`runs/drc_windows.rst`); srd4's released layout has not been drawn,
+  and the nine tenths are not met.
 
 - Release 1.1's flow does not repeat exactly: its tree stage's
   `optimize_mirroring` decided ties differently from run to run (R12 to
