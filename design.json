@@ -78,7 +78,8 @@
       "+test=reset_ch",
       "+test=reset_fab",
       "+test=commands",
-      "+test=capture"
+      "+test=capture",
+      "+test=abort_end"
     ]
   },
   "spec": "doc/specification.rst",

@@ -73,8 +73,8 @@ set_input_delay {*}$channel 0 [get_ports rst_ch_n]
 # rst_ch_n is asserted asynchronously and released through the reset
 # synchronizers, so it has no clock relation and needs no hold check. Bound its
 # wires to one channel cycle so that every synchronizer stage sees the assertion
-# in the same cycle, and so that in test mode, where the synchronizers pass it
-# through, it reaches every channel register within a cycle.
+# in the same cycle. test_mode is 0 here, so the bypass of the synchronizers is
+# not timed in this mode. The shift constraints bound it.
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_ch_n]
 set_false_path -hold -from [get_ports rst_ch_n]
 

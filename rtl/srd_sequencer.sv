@@ -136,8 +136,10 @@ module srd_sequencer
   end
 
   // Track the stored sector
+  // The units are reset at the end of every flush cycle and their writes are dropped
+  // meanwhile, so a capture that ends during a flush leaves no sector.
   always_ff @(posedge clk) begin
-    if (rst || abort) begin
+    if (rst || abort || flush) begin
       sector_valid <= 1'b0;
     end else if (capture_captured) begin
       sector_valid <= 1'b1;
@@ -303,7 +305,7 @@ module srd_sequencer
       event_aborted <= 1'b0;
       core_busy <= 1'b0;
     end else begin
-      event_captured <= capture_captured;
+      event_captured <= capture_captured & ~abort & ~flush;
       event_overrun <= capture_sector_start & job_running;
       event_aborted <= command_abort & (capture_armed | capture_capturing | job_running);
       core_busy <= capture_armed | capture_capturing | job_running | llr_valid | flush;
@@ -311,7 +313,7 @@ module srd_sequencer
   end
 
   // Reset the gains on the capture event itself
-  // Both are the registered capture_captured, and one flop keeps synthesis from merging two.
+  // One flop gives both, which keeps synthesis from merging two.
   assign gains_reset = event_captured;
 
   // Read the window

@@ -1332,6 +1332,51 @@ package srd_tb_env_pkg;
       check_job_results(1);
     endtask
 
+    task test_abort_end();
+      logic [31:0] events;
+      logic [31:0] status;
+      int groups;
+      int captured_alone;
+      int aborted_alone;
+
+      // Sweep an ABORT across the last beats of a capture, one channel cycle a trial
+      // An ABORT that reaches the core as a capture ends must fit one order of the
+      // two: ABORTED with the capture stopped, or CAPTURED with the capture
+      // complete. The sector is invalid either way.
+      captured_alone = 0;
+      aborted_alone = 0;
+      for (int trial = 0; trial < 96; trial++) begin
+        groups = 18 * (2 + trial % 2) - (trial / 2) % 9 - ((trial % 4 < 2) ? 0 : 9);
+        bus.write(SECTOR_GROUPS_ADDRESS, 32'(groups), 1'b0, "SECTOR_GROUPS");
+        arm();
+        fork
+          drive_random_beats(groups, 1'b1);
+          begin
+            wait_channel(groups - 20 + trial % 16);
+            command(COMMAND_ABORT, 1'b0, "ABORT at the end of a capture");
+          end
+        join
+        wait_status(STATUS_BUSY, 0, 1000.0, "idle after the ABORT");
+        wait_fabric(10);
+        bus.read(EVENTS_ADDRESS, events);
+        read_status(status);
+        if ((events & (EVENT_CAPTURED | EVENT_ABORTED)) == EVENT_CAPTURED)
+          captured_alone++;
+        else if ((events & (EVENT_CAPTURED | EVENT_ABORTED)) == EVENT_ABORTED)
+          aborted_alone++;
+        else
+          report_error($sformatf("ABORT at the end of a capture of %0d groups: EVENTS %08h, %s", groups, events,
+                                 "expected one of CAPTURED and ABORTED"));
+        if ((status & STATUS_SECTOR_VALID) != 0)
+          report_error($sformatf("ABORT at the end of a capture of %0d groups: STATUS %08h, sector still valid", groups,
+                                 status));
+        clear_events(32'hF);
+      end
+      note($sformatf("ABORT at a capture's end: %0d captured, %0d aborted", captured_alone, aborted_alone));
+      if (captured_alone == 0 || aborted_alone == 0)
+        report_error("the sweep did not reach both sides of the capture's end");
+    endtask
+
     task run();
       note($sformatf("test %s", test_name));
       power_up();
@@ -1345,6 +1390,7 @@ package srd_tb_env_pkg;
         "reset_fab": test_reset_fab();
         "commands": test_commands();
         "capture": test_capture();
+        "abort_end": test_abort_end();
         default: report_error($sformatf("unknown test %s", test_name));
       endcase
 
