@@ -86,9 +86,11 @@ Bits             Field
 ================ ==================================================
 
 Each pass sends the beats of every bit of the padded sector, each once.
-Beats of one lane come in address order. Beats of different lanes
-interleave in round-robin order, and the decoder must not rely on any other
-order. All beats of pass p come before any beat of pass p+1.
+Beats of one lane come in address order. The output unit serves the lanes
+that have a beat waiting in round-robin order, and chooses up to two beats
+ahead of the stream, so after a stall the order at the pins is not a plain
+rotation. The decoder must not rely on any order between lanes. All beats
+of pass p come before any beat of pass p+1.
 
 AHB-Lite slave
 --------------
@@ -98,7 +100,10 @@ The slave takes a transfer in the address phase when ``ahb_hsel``,
 ``WINDOW_ADDR`` takes one wait state, because its refusal depends on the
 write data. Every other transfer has zero wait states. A transfer completes
 as an OKAY response, or as a two-cycle ERROR response (``ahb_hresp`` high
-with ``ahb_hreadyout`` low, then high). A write takes
+with ``ahb_hreadyout`` low, then high). A write to ``COMMAND`` or
+``WINDOW_ADDR`` that is refused for its data takes the wait state and then
+the ERROR. A transfer refused for its size, its alignment, its address or a
+write to a read-only register gets the ERROR at once. A write takes
 effect at the end of its data phase, so a read of the same register in the
 next transfer returns the new value. The slave accepts a transfer in the
 first cycle after ``rst_fab_n`` rises.
@@ -110,7 +115,7 @@ An ERROR response, with no effect, is given to:
 - an address not in the register table,
 - a write to a read-only register,
 - a command or window access that needs the core while ``STATUS.CORE_READY``
-  is low,
+  is low (reads of ``WINDOW_DATA0`` and ``WINDOW_DATA1`` never need the core),
 - a command that the table below refuses.
 
 Registers
@@ -134,7 +139,8 @@ Offset   Name            Access  Reset       Fields
 0x024    THRESHOLD_HIGH  RW      0x00002000  15:0 T2
 0x028    ERASE_BUDGET    RW      1024        13:0 erased groups allowed
 0x02C    MU_SHIFT        RW      12          4:0 LMS step shift
-0x030    PASS_CYCLES     RO      0           15:0 longest pass of the last job
+0x030    PASS_CYCLES     RO      0           15:0 longest pass of the last job,
+                                             saturating at 65,535
 0x034    REMAP           RO      0xE4        2i+1:2i the weight that stored
                                              weight i maps to
 0x038    WINDOW_ADDR     RW      0           12 target (0 gain, 1 map), 9:0 index
@@ -154,24 +160,32 @@ Bit    Name          Meaning
 =====  ============  ===========================================================
 0      CORE_READY    the channel logic is out of reset, as seen on clk_fab
 1      BUSY          core-busy level: armed, capturing, job running or beat
-                     presented
+                     presented, and high while ``CORE_READY`` is low
 2      ARMED         capture armed, waiting for a sector start
 3      CAPTURING     capture in progress
-4      SECTOR_VALID  a complete sector is stored
+4      SECTOR_VALID  a complete sector is stored. It stays set while capture
+                     is armed and falls when a capture begins with its
+                     sector start.
 5      RUNNING       a job runs
 6      WINDOW_READY  the window data is valid for ``WINDOW_ADDR``
 10:8   PASS          the pass running, or the last pass of the last job
 =====  ============  ===========================================================
 
-The status fields follow the core through a crossing, so they lag it by a
-few ``clk_fab`` cycles. After a command is accepted, ``BUSY`` reads high
-from the next transfer on, until the core has finished.
+The status fields follow the core through a handshake, so they lag it by
+at most 10 ``clk_fab`` cycles: a change that just misses a snapshot waits
+for that snapshot's round trip (up to four ``clk_fab`` and four ``clk_ch``
+cycles) and then crosses with the next one (up to four ``clk_fab``
+cycles). An event is set one ``clk_fab`` cycle after the status that goes
+with it. After a command is accepted, ``BUSY`` reads high from the next
+transfer on, until the core has finished.
 
 Commands
 ~~~~~~~~
 
-A write to ``COMMAND`` with exactly one bit set issues that command. A write
-of 0 does nothing. A write with more than one bit set gets an ERROR.
+A write to ``COMMAND`` with exactly one of bits 2:0 set issues that
+command. Bits 31:3 are ignored, so 0x9 issues ARM and 0x8 does nothing. A
+write of 0 does nothing and is answered OKAY, also while ``CORE_READY`` is
+low. A write with more than one of bits 2:0 set gets an ERROR.
 
 =======  ======================================================  ==============
 Command  Accepted when                                           Effect
@@ -187,15 +201,17 @@ ABORT    ``CORE_READY``                                          stops capture
 Every other case gets an ERROR and has no effect. ARM and START copy the
 configuration registers into the core. ABORT disarms capture, stops a
 capture in progress and a running job, invalidates the sector, and sets the
-``ABORTED`` event if anything was stopped. The output unit finishes the beat
-that it presents and then drops the rest.
+``ABORTED`` event if it disarmed or stopped anything. The output unit
+finishes the beat that it presents and then drops the rest.
 
 Events
 ~~~~~~
 
-``JOB_DONE`` is set when the last pass of a job has ended, ``CAPTURED`` when
-a capture completes, ``OVERRUN`` when a sector start arrives during a job,
-and ``ABORTED`` when an abort stops anything. Writing 1 to a bit clears it.
+``JOB_DONE`` is set once the last beat of the job's last pass has moved,
+``CAPTURED`` when a capture completes, ``OVERRUN`` when a sector start
+arrives during a job, and ``ABORTED`` when an abort disarms or stops
+anything. Writing 1 to a bit clears it. An event can be set a few cycles
+before ``BUSY`` falls, so wait for ``BUSY`` low before the next command.
 ``irq`` is high while any event bit and its ``IRQ_ENABLE`` bit are both set.
 An event and a clear in the same cycle leave the bit set.
 
@@ -220,10 +236,13 @@ rst_ch_n alone          capture and job stop, ``llr_valid`` falls at the next
                         remap table is identity. ``CORE_READY`` reads 0 until
                         the channel logic is out of reset and that has
                         crossed. The fabric registers keep their values.
-rst_fab_n alone         registers return to their reset values, the job and
-                        capture are aborted and the sector is invalid. A
-                        presented beat is finished. Transfers are accepted
-                        from the first cycle after ``rst_fab_n`` rises.
+                        ``WINDOW_READY`` is cleared, and ``WINDOW_DATA0``
+                        and ``WINDOW_DATA1`` keep their values.
+rst_fab_n alone         the fabric registers return to their reset values,
+                        the job and capture are aborted and the sector is
+                        invalid. A presented beat is finished. Transfers are
+                        accepted from the first cycle after ``rst_fab_n``
+                        rises.
                         ``BUSY`` stays high while the reset crosses to the
                         channel logic and back (at most 20 ``clk_fab``
                         cycles when the core is idle) and while the core
@@ -231,6 +250,15 @@ rst_fab_n alone         registers return to their reset values, the job and
 first cycle after       the channel logic acts from the third rising edge of
 rst_ch_n rises          ``clk_ch`` after ``rst_ch_n`` rises.
 ======================  ======================================================
+
+The fabric registers are ``EVENTS``, ``IRQ_ENABLE``, the configuration
+registers (``SECTOR_GROUPS`` to ``MU_SHIFT``), ``WINDOW_ADDR``,
+``WINDOW_DATA0`` and ``WINDOW_DATA1``. ``PASS_CYCLES``, ``STATUS.PASS``
+and ``REMAP`` show the channel logic. After ``rst_fab_n`` alone they read
+their reset values until its status has crossed back, and its figures once
+``BUSY`` has fallen.
+``rst_ch_n`` alone sets ``PASS_CYCLES`` and ``STATUS.PASS`` to 0 and
+``REMAP`` to 0xE4. Neither reset sets an event.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -246,6 +274,15 @@ two lanes on one bank in one cycle      one request per cycle, the lowest
 map read and write-back on one word     the owner writes after every read of
                                         the word in the pass (map order)
 command while busy                      ERROR, no effect
+window read, then a command             they reach the channel logic in the
+                                        order of their transfers, so a
+                                        ``WINDOW_ADDR`` write followed at once
+                                        by START returns the value from
+                                        before the job
+ABORT as a capture ends                 the sector is invalid, and
+                                        ``CAPTURED`` alone (the capture
+                                        completed first) or ``ABORTED`` alone
+                                        (the capture was stopped) is set
 window access during a job              ERROR, no effect
 sector start during a job               dropped, ``OVERRUN``
 beats of several lanes                  round-robin, order otherwise free

@@ -96,8 +96,10 @@ erased groups, and one more all-padding word is written where the word count
 is odd, so the sector fills whole units of 72 samples. The sector is then
 valid.
 
-A sector start while a capture is in progress restarts the capture at
-word 0. Beats that arrive while capture is not armed and not in progress
+A capture is in progress up to its G-th beat. A sector start after that
+beat, while the padding is written, is ignored, although ``CAPTURING``
+still reads 1 then. A sector start while a capture is in progress restarts
+the capture at word 0. Beats that arrive while capture is not armed and not in progress
 are ignored. A sector start that arrives while a job runs is dropped, with
 the beats that follow it, and sets the ``OVERRUN`` event.
 
@@ -293,7 +295,8 @@ Pass budget
 
 A pass must end within 36,864/LANES + 200 cycles for a full sector (9,416 at
 four lanes), counted with ``llr_ready`` held high from the cycle the
-sequencer starts the pass to the cycle the next pass could start. The
+sequencer starts the pass to the cycle the next pass could start. A shorter
+sector's pass ends within 72 ceil(U/LANES) + 200 cycles. The
 register ``PASS_CYCLES`` holds the longest pass of the last job in that
 count.
 
@@ -319,8 +322,10 @@ A beat carries LLR i of bit A+i at bits 5i+4:5i, the bit address A (a
 multiple of 8) at bits 55:40, the pass number within the job (0 for the
 job's first pass) at bits 58:56, the last-pass flag at bit 59 and zeros at bits 63:60. Every pass
 sends the beats of all Lp bits. Beats of one lane come in address order.
-Beats of different lanes interleave in round-robin order, and the decoder
-must not rely on any other order.
+The output unit serves the lanes that have a beat waiting in round-robin
+order, and chooses up to two beats ahead of the stream, so after a stall the
+order at the pins is not a plain rotation. The decoder must not rely on any
+order between lanes.
 
 When a lane's output FIFO is nearly full, its datapath clock gate closes,
 with room left for every LLR still in the pipeline. The lane's front end
@@ -398,9 +403,9 @@ Floorplan
 The block is a rectangle 1.6 times as wide as it is tall. The core is sized
 for 46% utilization, (cell area + macro area) / core area, from the area of
 the scan netlist, and the die adds a margin of 2.16 um on every side. The
-eight macros take 12,672 um2. At three lanes the scan netlist's cells take
-11,838 um2, so the core is 293.3 x 181.7 um and the die 297.6 x 186.0 um
-(run P3 in ``runs/``). The outline is fixed at RTL freeze.
+eight macros take 12,672 um2. The outline fixed at RTL freeze, at three
+lanes, is a die of 297.216 x 185.760 um (55,210.8 um2) and a core of
+292.896 x 181.440 um.
 
 A sample bank is 33.25 x 84 um, too tall to stack two in the core, so the
 eight macros stand in one row along the south edge, where no ports are. All
