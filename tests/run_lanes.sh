@@ -1,5 +1,5 @@
 #!/bin/sh
-# Short cases at every LANES value
+# Short cases and the abort sweep at every LANES value
 
 set -eu
 cd "$(dirname "$0")/.."
@@ -38,19 +38,21 @@ for lanes in 3 4 5; do
     continue
   fi
 
-  # Run the short cases and read the verdict from the last line
-  echo "running the short cases at LANES = $lanes"
-  "$folder/obj/bench" +test=short +period_ns="$period" > "$folder/short.log" 2>&1 || true
-  verdict=$(grep -v '^- ' "$folder/short.log" | grep -v '^FIGURE ' | tail -n 1)
-  if [ "$verdict" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$folder/short.log"; then
-    echo "LANES = $lanes: short cases pass"
-    passed=$((passed + 1))
-  else
-    grep -m 5 "ERROR" "$folder/short.log" || true
-    echo "LANES = $lanes: short cases fail, see $folder/short.log"
-    status=1
-    failed=$((failed + 1))
-  fi
+  # Run the short cases and the abort sweep, and read each verdict from the last line
+  for test in short abort_end; do
+    echo "running $test at LANES = $lanes"
+    "$folder/obj/bench" +test="$test" +period_ns="$period" > "$folder/$test.log" 2>&1 || true
+    verdict=$(grep -v '^- ' "$folder/$test.log" | grep -v '^FIGURE ' | tail -n 1)
+    if [ "$verdict" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$folder/$test.log"; then
+      echo "LANES = $lanes: $test passes"
+      passed=$((passed + 1))
+    else
+      grep -m 5 "ERROR" "$folder/$test.log" || true
+      echo "LANES = $lanes: $test fails, see $folder/$test.log"
+      status=1
+      failed=$((failed + 1))
+    fi
+  done
 done
 
 echo "lanes: $passed passed, $failed failed"
