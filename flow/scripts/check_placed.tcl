@@ -61,19 +61,100 @@ result [expr {[llength $warnings] == 0}] "the constraints read without a warning
 # Look for unconstrained endpoints and the other setup faults
 # OpenSTA passes no clock through a clock gate whose SE is held at 1, so in
 # the shift mode the registers behind the lane and update gates read as
-# unclocked. Only that count is tolerated there, and sign-off times them.
+# unclocked, and so do the pins that only those registers feed. Sign-off
+# times them. In that mode an unconstrained endpoint is tolerated only when
+# it is a pin of such a register or when every startpoint of its fan-in is
+# one; every other one fails, as in the functional mode.
 source [file join $platform_dir setRC.tcl]
 estimate_parasitics -placement
 tee -variable setup_messages -quiet {check_setup -verbose}
 set lines [split [string trim $setup_messages] \n]
-set faults [lsearch -all -inline $lines Warning*]
+
+# Sort the report into its warnings and the pins listed under each
+set faults {}
+set section ""
+set unconstrained {}
+set unconstrained_count -1
+foreach line $lines {
+  if {[string match Warning* $line]} {
+    set section $line
+    if {[regexp {^Warning: There (?:are|is) ([0-9]+) unconstrained endpoints?\.$} $line -> count]} {
+      set unconstrained_count $count
+    } else {
+      lappend faults $line
+    }
+  } elseif {[string match "  *" $line] && [string match "*unconstrained endpoint*" $section]} {
+    lappend unconstrained [string trim $line]
+  } elseif {[string trim $line] ne "" && ![string match "  *" $line]} {
+    lappend faults "unread line: $line"
+  }
+}
 foreach line $faults {
   puts "        $line"
 }
-if {$mode eq "shift"} {
-  set faults [lsearch -all -inline -not $faults {*unconstrained endpoints*}]
+result [expr {[llength $faults] == 0}] "check_setup finds no fault apart from unconstrained endpoints"
+
+# Find the registers behind the clock gates
+set gated {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      dict set gated [string map {\\ {}} [[$iterm getInst] getName]] 1
+    }
+  }
 }
-result [expr {[llength $faults] == 0}] "check_setup finds no fault"
+
+# Judge each unconstrained endpoint
+proc gated_pin {name} {
+  set slash [string last / $name]
+  return [expr {$slash > 0 && [dict exists $::gated [string range $name 0 [expr {$slash - 1}]]]}]
+}
+if {$unconstrained_count >= 0} {
+  puts "        $unconstrained_count unconstrained endpoints, [dict size $gated] registers behind the clock gates"
+}
+result [expr {$unconstrained_count < 0 || $unconstrained_count == [llength $unconstrained]}] \
+  "[llength $unconstrained] unconstrained endpoints listed"
+set own 0
+set fed 0
+set other {}
+foreach name $unconstrained {
+  if {$mode ne "shift"} {
+    lappend other $name
+  } elseif {[gated_pin $name]} {
+    incr own
+  } else {
+    if {[string first / $name] >= 0} {
+      set object [get_pins $name]
+    } else {
+      set object [get_ports $name]
+    }
+    set starts [get_fanin -to $object -startpoints_only -flat]
+    set behind [expr {[llength $starts] > 0}]
+    foreach start $starts {
+      if {![gated_pin [get_full_name $start]]} {
+        set behind 0
+        break
+      }
+    }
+    if {$behind} {
+      incr fed
+    } else {
+      lappend other $name
+    }
+  }
+}
+foreach name [lrange $other 0 19] {
+  puts "        unconstrained: $name"
+}
+if {$mode eq "shift"} {
+  puts "        $own pins of gated registers, $fed pins fed only by them"
+  result [expr {[llength $other] == 0}] "[llength $other] unconstrained endpoints apart from the gated registers"
+} else {
+  result [expr {[llength $other] == 0}] "[llength $other] unconstrained endpoints"
+}
 
 # Macros
 puts "Macros"
