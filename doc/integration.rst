@@ -31,6 +31,23 @@ For the SoC:
   scan ports and polarity. Test patterns must be generated again from
   1.1's netlist and its ``scan_chains_tree.txt``.
 
+The sequencer of 1.0 and 1.1 leaves the sector valid, with its last word
+missing, when an ABORT meets a capture's last beat (runs, ``abort_end.rst``).
+Commit f88b4af mends it, and record run R18 rebuilt ``srd`` from that commit.
+For the SoC, R18's views replace 1.1's:
+
+- Nothing changes at the pins. R18's abstract has 1.1's size, pin names,
+  directions, shapes and layers.
+- The netlists, timing views, SPEF, resolved SDC files and clock reports
+  are new, and the scan chains are ordered afresh leaf by leaf of R18's tree. Test patterns
+  must be generated again from R18's netlist and its
+  ``scan_chains_tree.txt``. R18's clock figures are
+  ``clk_ch`` 333.8 ps latest and 55.2 ps of skew at the slow corner
+  (234.8 and 51.8 ps at the fast), and ``clk_fab`` 117.8 and 10.4 ps (83.5
+  and 10.0 ps), within 2 ps of 1.1's latest ``clk_ch`` arrival at each
+  corner. Its sign-off reads +20.59 ps of setup at SS and +4.76 ps of
+  hold at FF, 0.24 ps under the 5 ps that the block keeps for the SoC.
+
 Hand-off views
 --------------
 

@@ -64,7 +64,7 @@ a fresh clone of fac730c, uninterrupted, SIGNOFF PASS (``route_r14.rst``),
 and f555b68 holds its record. R15 is release 1.1: ``make signoff`` with
 ``--release`` in a fresh clone of f555b68, uninterrupted, SIGNOFF PASS
 (``release_r15.rst``); its database is not R14's, byte for byte.
-T1's, R11's, R12's, R14's, R15's, R16's and R17's routed hold is at the fast corner alone with the sign-off's
+T1's, R11's, R12's, R14's, R15's, R16's, R17's and R18's routed hold is at the fast corner alone with the sign-off's
 constraints, in func mode, where the earlier runs' routed figures are the
 flow's own with both corners loaded (about 1 ps lower).
 
@@ -145,6 +145,13 @@ R17    584651f      tree             +10.30  0       +13.56
 R17    (srd4)       global route     +10.37  0       +13.05  0
 R17                 detailed route   +10.2   0       +1.82           0
 R17                 ECO, final       +10.25  0       +6.48   0      0         110,817     15,559
+R18    f88b4af      tree             +11.30  0       +13.17
+R18    (srd)        global route     +10.93  0       +7.19   0
+R18                 detailed route   +20.6   0       +4.43           0
+R18                 ECO, final       +20.59  0       +6.40   0      0
+R18                 sign-off         +20.59  0       +4.76   0      0         89,714      12,466
+R19    f88b4af      global route     +10.68  0       +13.21  0
+R19    (srd4)       stopped
 =====  ===========  ===============  ======  ======  ======  =====  ========  ==========  =========
 
 Figures at the tree and global route are on estimated wires, those after
@@ -158,7 +165,9 @@ the wire estimates against extraction and trial T1 (R10's placement with
 R11 and the three starts of it that were stopped, ``route_r12.rst`` R12,
 ``release_r13.rst`` R13, ``route_r14.rst`` R14, ``release_r15.rst`` R15,
 ``record_r17.rst`` R17 (srd4's second record run, on its second tree
-plan, with the ECO in rounds), ``record_r16.rst`` R16 (srd4's record run; its own checks failed on
+plan, with the ECO in rounds), ``record_r18.rst`` R18 (srd's record run on
+the mended sequencer of f88b4af) and R19 (srd4's, stopped after global
+route), ``abort_end.rst`` the sequencer's ABORT defect and its bench runs, ``record_r16.rst`` R16 (srd4's record run; its own checks failed on
 ``clk_ch`` insertion and func hold), ``repeat.rst`` the repeatability of
 placement repair and the tree, ``tree_srd4.rst`` srd4's tree trials T0 to
 T8, ``srd4_floorplan.rst`` srd4's floorplan at global route, ``place_fences.rst``
@@ -202,6 +211,12 @@ Changes since the freeze:
   proofs of ``tests/rtl_equiv/run.sh`` show each changed module equal to
   its version at 0ca608c, and the bench, coverage and mutants pass
   (``rtl_names.rst``).
+- f88b4af: the sequencer clears the stored-sector flag while an abort's
+  flush is high and raises ``CAPTURED`` only outside an abort and its
+  flush. Reason: the testbench's run ``abort_end`` failed (an ABORT that
+  met a capture's last beat left the sector valid with its last word
+  dropped, and set ``CAPTURED`` beside ``ABORTED``). Runs B7 and M6 and
+  ``abort_end.rst``.
 
 Bench runs
 ----------
@@ -232,6 +247,14 @@ F1     ``bash tests/rtl_equiv/mutants.sh CHECK``       on 9f0b0ed, mutant 3 prov
                                                        required
 F2     ``bash tests/rtl_equiv/mutants.sh CHECK``       on fba9837, mutant 98 proved equivalent in
                                                        three lemmas, controls fail as required
+B7     ``signoff run --only lock,design,bench``        the run ``abort_end`` fails with the
+                                                       sequencer of 51eefd4 (EVENTS 0000000a,
+                                                       STATUS 00000011); on f88b4af all ten runs
+                                                       pass for srd and srd4, and
+                                                       ``tests/run_lanes.sh`` passes the short
+                                                       cases and ``abort_end`` at LANES 3, 4, 5
+M6     ``signoff run --only lock,design,bench,``       pass on f88b4af, 29 of 30 and 19 of 20
+       ``coverage,mutants``                            caught, survivors 3 and 98 as in M5
 =====  ==============================================  =========================================
 
 Before d7ec8b1 every gate-level run failed: writes to the even register

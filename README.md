@@ -25,9 +25,38 @@ A release is named by its commit. The repository holds no tags.
 |---|---|---|---|
 | 1.0 | fba9837 | R9 (`--record`, of 5bfbfed), R10 (`--release`) | the first signed-off design |
 | 1.1 | f555b68 | R14 (`--record`, of fac730c), R15 (`--release`); earlier candidates R12 (`--record` of d9f592c, SIGNOFF PASS) and R13 (`--release` of 27fc425, SIGNOFF FAIL, two opens) | the flow alone, with the RTL, pins, abstract and testbench of 1.0: a fanout bound at placement repair, scan chains reordered by clock leaf after the tree, hold repaired by class of path, a last setup repair at global route, an ECO that judges hold as the sign-off does (repairing below 6.5 ps), repairs setup below 10 ps and routes only the changed nets with the other wires kept, and the hold buffers counted by class |
-| 1.2 | not yet released | R16 (`--record` of `srd4`, commit 654a13e: the sign-off's clock slew failed, and own checks on `clk_ch` insertion, func hold and a view-check bug); R17 (`--record` of `srd4`, started from commit 76bd148 and moved to 584651f, which changes only the ECO, before its ECO stage): SIGNOFF PASS, own checks passed, record rows in the commit that follows it; `srd`'s record run and both release runs not yet run | the four-lane derivative `srd4` (`make LEVEL=srd4`) beside `srd`, from the RTL of fba9837; mirroring in a fresh session, so that placement repair and the tree repeat exactly; `srd4`'s tree: far registers moved or given their own leaf, the column between the first two sample banks on the west subtree, trunks on M6 and M7; the ECO in rounds judged on extraction |
+| 1.2 | not yet released | R18 (`--record` of `srd`, commit f88b4af, the mended sequencer): SIGNOFF PASS, own checks passed, record rows in the commit that follows it; R19 (`--record` of `srd4`, f88b4af): stopped after global route, not routed; R16 (`--record` of `srd4`, commit 654a13e: the sign-off's clock slew failed, and own checks on `clk_ch` insertion, func hold and a view-check bug); R17 (`--record` of `srd4`, started from commit 76bd148 and moved to 584651f, which changes only the ECO, before its ECO stage): SIGNOFF PASS, own checks passed, record rows in the commit that follows it; `srd`'s record run and both release runs not yet run | the four-lane derivative `srd4` (`make LEVEL=srd4`) beside `srd`; the sequencer's ABORT mend (f88b4af); mirroring in a fresh session, so that placement repair and the tree repeat exactly; `srd4`'s tree: far registers moved or given their own leaf, the column between the first two sample banks on the west subtree, trunks on M6 and M7; the ECO in rounds judged on extraction |
 
 ## Status
+
+**The ABORT mend.** Releases 1.0 and 1.1 carry a defect of the sequencer:
+an ABORT whose pulse reaches the channel logic one cycle before a
+capture's last beat completes the capture leaves the sector valid, with its
+last map word never written, and sets `CAPTURED` beside `ABORTED`.
+Commit f88b4af mends it (the stored-sector flag clears during the abort's
+flush, and `CAPTURED` is raised only outside an abort and its flush), and
+the testbench's run `abort_end` passes for `srd` and `srd4` and at LANES 3
+to 5 (`runs/abort_end.rst`). The mend is a new run, not an ECO:
+- `srd`: record run R18, one uninterrupted `make signoff LEVEL=srd
+  SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record` in a fresh clone of f88b4af
+  (`runs/record_r18.rst`), gave SIGNOFF PASS with nothing pending, 28 passed, and the project's
+  own checks passed, in 327 minutes: setup +20.59 ps at SS, hold +4.76 ps
+  at FF (own check at the fast corner alone +6.40 ps func, +7.26 ps shift),
+  `clk_ch` 333.8 ps latest and 55.2 ps of skew at SS (234.8 / 51.8 ps at
+  FF), `clk_fab` 117.8 / 10.4 ps at SS, clock slew 45.2 ps, 68.55 mW, 1.83%
+  drop, 3,301 hold buffers. The sign-off's hold, on the port path from
+  `scan_in[4]`, is 0.24 ps under the block's 5 ps target, which stays open. Its record rows are committed
+  in the commit that follows this README's. Its abstract at the floorplan
+  is byte for byte that of f555b68's flow, and its hand-off LEF equals
+  that abstract in size, pins, shapes and layers (`tests/views/compare_lef.py`);
+  1.1's own hand-off LEF was not on the build machine and was not
+  compared directly. No release run of R18's commit has been made.
+- `srd4` is not signed off on the mended RTL. Its record run R19 of
+  f88b4af reached global route (+10.68 ps setup, +13.21 ps hold, no
+  overflow) and was stopped before its detailed route, because its route
+  and ECO (43 to 47 GB) could not run beside R18's on the 47 GB machine and
+  could not end within the working session. R17's figures and record rows
+  below are of the RTL before the mend.
 
 **Release 1.0** is commit fba9837. Run R10 released it: one uninterrupted
 `make signoff VARIANT=r10 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--release` in a
@@ -104,6 +133,8 @@ What the sign-off does not judge, or only estimates, as it says itself:
 
 Open points:
 
+- `srd4` is not signed off on the mended RTL of f88b4af: its run R19 was
+  stopped after global route (above).
 - Release 1.2 is not finished. srd4's record run R17
   (`runs/record_r17.rst`) gave SIGNOFF PASS with the project's own checks
   passed: setup +10.25 ps at SS, hold +7.28 ps at FF, `clk_ch` 327.2 ps
@@ -234,14 +265,14 @@ by `make LEVEL=srd4` from the same checkout, flow and RTL (fba9837's, at
 
 What is open for 1.2 is listed under open points below.
 
-**RTL freeze.** The RTL was frozen at commit f10db26. Two changes have
-been made since, each with its reason from the sign-off's rtl check:
-commit 5bc00ee declares five registered arrays packed, and commits 03fdab1
-to 8797099 (merged in eefa6b7) give every register of the RTL a partner of
-its own name in the synthesized netlist, so that the check pairs them
-(`runs/README.rst`, `runs/rtl_names.rst`). R6 to R15 made no RTL change. Any
-further RTL change needs a reason from a report, a review or a failing
-test.
+**RTL freeze.** The RTL was frozen at commit f10db26. Three changes have
+been made since. Commit 5bc00ee declares five registered arrays packed,
+and commits 03fdab1 to 8797099 (merged in eefa6b7) give every register of
+the RTL a partner of its own name in the synthesized netlist, each for the
+sign-off's rtl check (`runs/README.rst`, `runs/rtl_names.rst`). Commit
+f88b4af mends the sequencer for the failing testbench run `abort_end`
+(above). R6 to R17 made no RTL change. Any further RTL change needs a
+reason from a report, a review or a failing test.
 
 ### Targets of 1.0
 
@@ -311,7 +342,7 @@ pytest.
 |---|---|
 | `bash .ci/run` | the test command: everything that CI runs (`make ci`) |
 | `make bench` | `signoff run --only lock,design,bench,mutants,coverage` |
-| `make bench-lanes` | the short cases at LANES 3, 4 and 5 |
+| `make bench-lanes` | the short cases and the abort sweep (`abort_end`) at LANES 3, 4 and 5 |
 | `make model-test` | the reference model's own checks |
 | `make cases` | regenerates `tests/cases` from the model |
 | `make synth`, `make place`, `make report` | the flow through placement |
