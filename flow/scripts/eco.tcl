@@ -27,22 +27,19 @@ if {$eco_round == 1} {
   set eco_input 5_3_eco
   set eco_markers [file join $report_dir eco_drc.rpt]
 }
+# Open the routed stage with its wires at both corners
+# The route stage (or the previous round) extracted them after writing its
+# database, because extraction drops the router's patches. The kit has one
+# set of extraction rules, so both corners read the same SPEF.
 set eco_spef [file join $stage_dir $eco_input.spef]
 puts "ECO round $eco_round, from $eco_input"
-open_stage_corners $eco_input
+open_stage_corners $eco_input $eco_spef
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Route with 12 threads
 # The count is fixed so that a rebuild routes exactly alike.
 set_thread_count 12
-
-# Read the routed wires at both corners
-# The route stage (or the previous round) extracted them after writing its
-# database, because extraction drops the router's patches. The kit has one
-# set of extraction rules, so both corners read the same SPEF.
-read_spef -corner slow $eco_spef
-read_spef -corner fast $eco_spef
 
 # Hold target
 # The SoC times two copies flat from its own tree, where a block's inner hold
@@ -55,14 +52,11 @@ set hold_target 5.0
 set hold_repair_margin 7.0
 
 # Hold trigger
-# A port's budget counts from the register nearest the mean clock arrival,
-# and each session finds that register afresh from its own reading of the
-# tree. On run R13's final database the sign-off's register launched
-# scan_in[1] 1.07 ps earlier than hold_margin.tcl's did, so the sign-off
-# read +4.82 ps where the flow's reading gave +5.89 ps (R12: +5.59 against
-# +5.91). The ECO therefore repairs hold when the fast corner alone reads
-# below the target plus 1.5 ps.
-set hold_trigger 6.5
+# hold_margin.tcl reads the extracted wires before the constraints, as the
+# sign-off does, so that a port's budget counts from the sign-off's register,
+# and on run R18's final database it reads the sign-off's +4.76 ps. The ECO
+# therefore repairs hold when that reading is below the target itself.
+set hold_trigger $hold_target
 
 # Setup target
 # The block keeps 10 ps of setup at the slow corner. Routing takes up to

@@ -2,8 +2,9 @@
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] settings.tcl]
-open_stage_corners 5_4_fill
-set_propagated_clock [all_clocks]
+puts "Opening [stage_file 5_4_fill] at the slow and fast corners"
+read_corner_views
+read_db [stage_file 5_4_fill]
 set final_dir [file join $build_dir $variant]
 
 # Write the database and the views
@@ -22,8 +23,14 @@ write_verilog -include_pwr_gnd [file join $final_dir 6_final_power.v]
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 set spef [file join $final_dir 6_final.spef]
 write_spef $spef
+
+# Read the wires, then the constraints
+# The register that a port's budget counts from is chosen when the
+# constraints are read, so the wires come first, as in the sign-off.
 read_spef -corner slow $spef
 read_spef -corner fast $spef
+read_flow_constraints
+set_propagated_clock [all_clocks]
 write_sdc [file join $final_dir 6_final.sdc]
 
 # Report timing at both corners

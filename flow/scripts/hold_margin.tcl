@@ -89,12 +89,19 @@ foreach file [corner_liberty_files FF] {
   read_liberty $file
 }
 read_db $database
+
+# Read the extracted wires, then the constraints
+# A port's budget counts from the register nearest the mean clock arrival,
+# chosen when the constraints are read. Read before the wires, that choice
+# gave scan_in[4] on run R18's final database a register 1.64 ps later than
+# the sign-off's, and this check read +6.40 ps where the sign-off read
+# +4.76 ps. In this order both read +4.76 ps.
+read_spef $spef
 set ::clock_tree_built 1
 unset -nocomplain ::env(SRD_FLOW)
 read_sdc $sdc
 source [file join $platform_dir setRC.tcl]
 set_propagated_clock [all_clocks]
-read_spef $spef
 
 # Report the worst hold paths
 set paths [find_timing_paths -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]

@@ -51,13 +51,15 @@ foreach file [corner_liberty_files $library_corner] {
 }
 read_db $database
 
-# Read the mode's constraints as a top reads them
+# Read the extracted wires, then the mode's constraints as a top reads them
+# The register that a port's budget counts from is chosen when the
+# constraints are read, so the wires come first, as in the sign-off.
+read_spef $spef
 set ::clock_tree_built 1
 unset -nocomplain ::env(SRD_FLOW)
 puts "Reading $sdc_file"
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-read_spef $spef
 
 # Write the constraints as the tool holds them
 set raw [file join [file dirname $output] .srd_${mode}_$corner.raw.sdc]

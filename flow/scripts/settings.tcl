@@ -189,10 +189,18 @@ proc open_stage {name} {
 }
 
 # Open a stage with both corners loaded
-proc open_stage_corners {name} {
+# A routed stage's extracted wires are read ahead of the constraints. A port's
+# budget counts from the register nearest the mean clock arrival, and that
+# register is chosen when the constraints are read, so it is the sign-off's
+# register only once the wires are in.
+proc open_stage_corners {name {spef ""}} {
   puts "Opening [stage_file $name] at the slow and fast corners"
   read_corner_views
   read_db [stage_file $name]
+  if {$spef ne ""} {
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+  }
   read_flow_constraints
 }
 

@@ -38,6 +38,20 @@ foreach file [corner_liberty_files $library_corner] {
 }
 read_db $database
 
+# Read the stage's parasitics, or estimate them
+# They come ahead of the constraints, because the register that a port's
+# budget counts from is chosen when the constraints are read.
+source [file join $platform_dir setRC.tcl]
+set spef [file join $build_dir $variant $stage.spef]
+if {[file exists $spef]} {
+  puts "Reading the parasitics of $spef"
+  read_spef $spef
+} else {
+  puts "No $spef, so the parasitics are estimated from placement"
+  set_wire_rc -clock -layer $::clock_wire_layer
+  estimate_parasitics -placement
+}
+
 # Read the constraints without their input drivers
 # write_timing_model counts a port's driving cell into every arc from it, the
 # clock ports' too, and the top adds its own driver again. OpenSTA has no
@@ -52,22 +66,10 @@ proc ::set_driving_cell {args} {
 set ::clock_tree_built 1
 unset -nocomplain ::env(SRD_FLOW)
 read_sdc [file join $project_dir constraints srd.sdc]
-source [file join $platform_dir setRC.tcl]
 rename ::set_driving_cell {}
 rename ::views_set_driving_cell ::set_driving_cell
 puts "Left out $::skipped_drivers set_driving_cell command(s) of the constraints"
 set_propagated_clock [all_clocks]
-
-# Read the stage's parasitics, or estimate them
-set spef [file join $build_dir $variant $stage.spef]
-if {[file exists $spef]} {
-  puts "Reading the parasitics of $spef"
-  read_spef $spef
-} else {
-  puts "No $spef, so the parasitics are estimated from placement"
-  set_wire_rc -clock -layer $::clock_wire_layer
-  estimate_parasitics -placement
-}
 
 # Write the abstract once
 # Only the slow session writes it, so that the two sessions can run together.
