@@ -47,6 +47,14 @@ For the SoC, R18's views replace 1.1's:
   and 10.0 ps), within 2 ps of 1.1's latest ``clk_ch`` arrival at each
   corner. Its sign-off reads +20.59 ps of setup at SS and +4.76 ps of
   hold at FF, 0.24 ps under the 5 ps that the block keeps for the SoC.
+- R18's resolved SDC files and timing views were written with each port's
+  reference register chosen before the wires were read. In the func-mode
+  files the ``clk_ch`` budgets differ from the sign-off's by 16.7 ps (-min)
+  and 20.5 ps (-max) at the slow corner and by up to 1.8 ps at the fast
+  corner (``scan_in[4]``: -min 177.89 ps against the sign-off's
+  176.24 ps), and the ``clk_fab`` budgets by up to 1.6 ps. The flow from
+  commit b0d97e2 writes them from the sign-off's register; use those of a
+  run of that flow.
 
 Hand-off views
 --------------
@@ -239,9 +247,10 @@ fast corner. The project's own target checks fail a run whose hold slack at
 the fast corner is below 5 ps in either mode; in R10 they read +7.09 ps in
 func mode and +9.69 ps in shift mode, and in R15 +7.09 ps in both, with the
 fast corner alone loaded. A port's budget counts from the register nearest
-the mean clock arrival, which each timing session finds afresh, so a port
-path can read about 1 ps otherwise in your session than in the block's
-(run R13: 1.07 ps).
+the mean clock arrival, chosen when the constraints are read, so read the
+block's SPEF before its constraints. Read the other way round, the register
+is chosen from unloaded wires, and on R18 a port path then read 1.64 ps
+more hold than the sign-off's +4.76 ps (run record ``hold_reference.rst``).
 
 Resets
 ------

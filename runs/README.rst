@@ -167,7 +167,8 @@ R11 and the three starts of it that were stopped, ``route_r12.rst`` R12,
 ``record_r17.rst`` R17 (srd4's second record run, on its second tree
 plan, with the ECO in rounds), ``record_r18.rst`` R18 (srd's record run on
 the mended sequencer of f88b4af) and R19 (srd4's, stopped after global
-route), ``abort_end.rst`` the sequencer's ABORT defect and its bench runs, ``record_r16.rst`` R16 (srd4's record run; its own checks failed on
+route), ``hold_reference.rst`` probe H1 (the order of wires and constraints
+in the flow's hold reading, on R18's final database), ``abort_end.rst`` the sequencer's ABORT defect and its bench runs, ``record_r16.rst`` R16 (srd4's record run; its own checks failed on
 ``clk_ch`` insertion and func hold), ``repeat.rst`` the repeatability of
 placement repair and the tree, ``tree_srd4.rst`` srd4's tree trials T0 to
 T8, ``srd4_floorplan.rst`` srd4's floorplan at global route, ``place_fences.rst``

@@ -128,10 +128,13 @@ wire length                672,701 um
 The sign-off's worst hold, +4.756 ps from ``scan_in[4]`` to the SI pin of
 lane 0's ``u_residual/scaled_line[213]``, is under the block's 5 ps hold
 target, while the project's own check reads +6.40 ps at the fast corner
-alone. The sign-off chooses a port's reference register afresh, and here
-the two readings of that port path differ by 1.64 ps, more than the 1.5 ps
-that the ECO's 6.5 ps trigger allows for. This miss of the 5 ps target is
-open.
+alone. The own check read the constraints before the SPEF, so the register
+that the port's budget counts from was chosen from unloaded wires and
+launched 1.64 ps later than the sign-off's, and the ECO's 6.5 ps trigger
+did not fire. Probe H1 (``hold_reference.rst``) found the cause, and
+b0d97e2 reads the wires first, after which the check reads +4.76 ps on this
+database and fails. R18 itself is unchanged, and this miss of the 5 ps
+target stays open until srd is routed again.
 
 What was not run
 ----------------

@@ -45,7 +45,12 @@ to 5 (`runs/abort_end.rst`). The mend is a new run, not an ECO:
   `clk_ch` 333.8 ps latest and 55.2 ps of skew at SS (234.8 / 51.8 ps at
   FF), `clk_fab` 117.8 / 10.4 ps at SS, clock slew 45.2 ps, 68.55 mW, 1.83%
   drop, 3,301 hold buffers. The sign-off's hold, on the port path from
-  `scan_in[4]`, is 0.24 ps under the block's 5 ps target, which stays open. Its record rows are committed
+  `scan_in[4]`, is 0.24 ps under the block's 5 ps target, which stays open.
+  The own check had chosen that port's reference register before reading
+  the wires; from b0d97e2 the flow's routed sessions read the wires first
+  and read the sign-off's +4.76 ps (probe H1, `runs/hold_reference.rst`),
+  so the ECO would now repair it, but `srd` has not been routed again
+  with that flow. Its record rows are committed
   in the commit that follows this README's. Its abstract at the floorplan
   is byte for byte that of f555b68's flow, and its hand-off LEF equals
   that abstract in size, pins, shapes and layers (`tests/views/compare_lef.py`);
@@ -103,9 +108,11 @@ README are R15's. What 1.1 changes:
   routed designs have no slew or capacitance miss.
 - The ECO (`runs/eco_kept_wires.rst`) takes its hold trigger from each
   mode at the fast corner alone, as the sign-off reads hold, and repairs
-  hold when that reads below 6.5 ps: the sign-off finds a port's reference
-  register afresh and read R13's `scan_in[1]` path 1.07 ps below the
-  flow's reading (`runs/route_r14.rst`). It repairs setup below 10 ps to
+  hold when that reads below 6.5 ps, because the sign-off read R13's
+  `scan_in[1]` path 1.07 ps below the flow's reading (`runs/route_r14.rst`).
+  From b0d97e2 the flow reads the wires before the constraints, as the
+  sign-off does, and the trigger is the 5 ps target itself
+  (`runs/hold_reference.rst`). It repairs setup below 10 ps to
   12 ps, and routes only the changed nets, the nets of Vt-swapped cells
   and the 58 to 62 wires that end off their pins' access points (the
   cause of the router's DRT-1231 stops), with every other wire kept. In
@@ -193,10 +200,14 @@ Open points:
   about 10 ps on lane 0's branch-metric paths; the ECO's setup repair is
   what keeps the 10 ps target in half of the runs.
 - Hold at the fast corner is +7.091 ps in R15's sign-off, 0.002 ps below
-  1.0's +7.093 ps (the target is 5 ps). Port budgets count from a
-  register that each session chooses afresh, so the flow's hold reading
-  of a port path can differ from the sign-off's by about 1 ps; the ECO's
-  trigger carries 1.5 ps for it.
+  1.0's +7.093 ps (the target is 5 ps). Port budgets count from the
+  register nearest the mean clock arrival, chosen when the constraints are
+  read. Up to b0d97e2 the flow's routed sessions read the constraints
+  before the wires, so their hold on a port path differed from the
+  sign-off's, by 1.64 ps on R18 (probe H1), and the ECO's trigger carried
+  1.5 ps for R13's 1.07 ps, which was not traced to its cause. From b0d97e2 they read the wires first and give
+  the sign-off's reading (`runs/hold_reference.rst`). The stages up to
+  global route still choose the register from unloaded wires.
 - The placed count of 1.1 is 89,066 standard cells, 1.8 times the 50,000
   of the requirements (the limit is 100,000), although three lanes is the
   smallest allowed lane count.
