@@ -64,8 +64,8 @@ a fresh clone of fac730c, uninterrupted, SIGNOFF PASS (``route_r14.rst``),
 and f555b68 holds its record. R15 is release 1.1: ``make signoff`` with
 ``--release`` in a fresh clone of f555b68, uninterrupted, SIGNOFF PASS
 (``release_r15.rst``); its database is not R14's, byte for byte.
-T1's, R11's, R12's, R14's, R15's, R16's, R17's and R18's routed hold is at the fast corner alone with the sign-off's
-constraints, in func mode, where the earlier runs' routed figures are the
+T1's, R11's, R12's, R14's, R15's, R16's, R17's, R18's and R20's routed hold is at the fast corner alone with the sign-off's
+constraints, in func mode (R20's with the wires read before the constraints, as the sign-off reads them), where the earlier runs' routed figures are the
 flow's own with both corners loaded (about 1 ps lower).
 
 =====  ===========  ===============  ======  ======  ======  =====  ========  ==========  =========
@@ -152,6 +152,12 @@ R18                 ECO, final       +20.59  0       +6.40   0      0
 R18                 sign-off         +20.59  0       +4.76   0      0         89,714      12,466
 R19    f88b4af      global route     +10.68  0       +13.21  0
 R19    (srd4)       stopped
+R20    b0d97e2      tree             +28.88  0       +13.39
+R20    (srd4)       global route     +10.68  0       +13.21  0
+R20                 detailed route   +17.8   0       -6.02           0
+R20                 ECO, final       +17.93  0       +6.93   0      0
+R20                 stopped before
+                    sign-off
 =====  ===========  ===============  ======  ======  ======  =====  ========  ==========  =========
 
 Figures at the tree and global route are on estimated wires, those after
@@ -167,7 +173,8 @@ R11 and the three starts of it that were stopped, ``route_r12.rst`` R12,
 ``record_r17.rst`` R17 (srd4's second record run, on its second tree
 plan, with the ECO in rounds), ``record_r18.rst`` R18 (srd's record run on
 the mended sequencer of f88b4af) and R19 (srd4's, stopped after global
-route), ``hold_reference.rst`` probe H1 (the order of wires and constraints
+route), ``record_r20.rst`` R20 (srd4's record run on b0d97e2, stopped before
+its sign-off), ``hold_reference.rst`` probe H1 (the order of wires and constraints
 in the flow's hold reading, on R18's final database), ``abort_end.rst`` the sequencer's ABORT defect and its bench runs, ``record_r16.rst`` R16 (srd4's record run; its own checks failed on
 ``clk_ch`` insertion and func hold), ``repeat.rst`` the repeatability of
 placement repair and the tree, ``tree_srd4.rst`` srd4's tree trials T0 to

@@ -25,7 +25,7 @@ A release is named by its commit. The repository holds no tags.
 |---|---|---|---|
 | 1.0 | fba9837 | R9 (`--record`, of 5bfbfed), R10 (`--release`) | the first signed-off design |
 | 1.1 | f555b68 | R14 (`--record`, of fac730c), R15 (`--release`); earlier candidates R12 (`--record` of d9f592c, SIGNOFF PASS) and R13 (`--release` of 27fc425, SIGNOFF FAIL, two opens) | the flow alone, with the RTL, pins, abstract and testbench of 1.0: a fanout bound at placement repair, scan chains reordered by clock leaf after the tree, hold repaired by class of path, a last setup repair at global route, an ECO that judges hold as the sign-off does (repairing below 6.5 ps), repairs setup below 10 ps and routes only the changed nets with the other wires kept, and the hold buffers counted by class |
-| 1.2 | not yet released | R18 (`--record` of `srd`, commit f88b4af, the mended sequencer): SIGNOFF PASS, own checks passed, record rows in the commit that follows it; R19 (`--record` of `srd4`, f88b4af): stopped after global route, not routed; R16 (`--record` of `srd4`, commit 654a13e: the sign-off's clock slew failed, and own checks on `clk_ch` insertion, func hold and a view-check bug); R17 (`--record` of `srd4`, started from commit 76bd148 and moved to 584651f, which changes only the ECO, before its ECO stage): SIGNOFF PASS, own checks passed, record rows in the commit that follows it; `srd`'s record run and both release runs not yet run | the four-lane derivative `srd4` (`make LEVEL=srd4`) beside `srd`; the sequencer's ABORT mend (f88b4af); mirroring in a fresh session, so that placement repair and the tree repeat exactly; `srd4`'s tree: far registers moved or given their own leaf, the column between the first two sample banks on the west subtree, trunks on M6 and M7; the ECO in rounds judged on extraction |
+| 1.2 | not yet released | R18 (`--record` of `srd`, commit f88b4af, the mended sequencer): SIGNOFF PASS, own checks passed, record rows in the commit that follows it; R19 (`--record` of `srd4`, f88b4af): stopped after global route, not routed; R20 (`--record` of `srd4`, b0d97e2): routed, stopped after its final stage, before its sign-off; R16 (`--record` of `srd4`, commit 654a13e: the sign-off's clock slew failed, and own checks on `clk_ch` insertion, func hold and a view-check bug); R17 (`--record` of `srd4`, started from commit 76bd148 and moved to 584651f, which changes only the ECO, before its ECO stage): SIGNOFF PASS, own checks passed, record rows in the commit that follows it; `srd`'s record run and both release runs not yet run | the four-lane derivative `srd4` (`make LEVEL=srd4`) beside `srd`; the sequencer's ABORT mend (f88b4af); mirroring in a fresh session, so that placement repair and the tree repeat exactly; `srd4`'s tree: far registers moved or given their own leaf, the column between the first two sample banks on the west subtree, trunks on M6 and M7; the ECO in rounds judged on extraction |
 
 ## Status
 
@@ -56,12 +56,17 @@ to 5 (`runs/abort_end.rst`). The mend is a new run, not an ECO:
   that abstract in size, pins, shapes and layers (`tests/views/compare_lef.py`);
   1.1's own hand-off LEF was not on the build machine and was not
   compared directly. No release run of R18's commit has been made.
-- `srd4` is not signed off on the mended RTL. Its record run R19 of
-  f88b4af reached global route (+10.68 ps setup, +13.21 ps hold, no
-  overflow) and was stopped before its detailed route, because its route
-  and ECO (43 to 47 GB) could not run beside R18's on the 47 GB machine and
-  could not end within the working session. R17's figures and record rows
-  below are of the RTL before the mend.
+- `srd4` is not signed off on the mended RTL. Its record run R20, `make
+  signoff LEVEL=srd4 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record` in a fresh
+  clone of b0d97e2 (the first with the wires read before the
+  constraints), alone on the machine, gave +10.68 / +13.21 ps at global
+  route with no overflow (as R19 of f88b4af did), and +17.8 ps setup and
+  -6.02 ps hold at the fast corner alone after a detailed route of 0
+  markers. The ECO added nine hold buffers and read setup +17.93 ps and
+  hold +6.93 ps at the fast corner alone in both modes, and the final
+  stage read the same. It was stopped at 04:24, after its final stage and
+  hand-off views and before its sign-off, at the end of the working session (`runs/record_r20.rst`). R17's figures and
+  record rows below are of the RTL before the mend.
 
 **Release 1.0** is commit fba9837. Run R10 released it: one uninterrupted
 `make signoff VARIANT=r10 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--release` in a
@@ -140,8 +145,14 @@ What the sign-off does not judge, or only estimates, as it says itself:
 
 Open points:
 
-- `srd4` is not signed off on the mended RTL of f88b4af: its run R19 was
-  stopped after global route (above).
+- `srd4` is not signed off on the mended RTL: its run R20 of b0d97e2 was
+  stopped after its final stage, before its sign-off (above). The ECO of
+  srd4 peaked at 46.6 GB with 5.1 GB in the swap file.
+- `srd` was signed off (R18) on the flow of f88b4af. From b0d97e2 the
+  flow's routed sessions read the wires before the constraints, which
+  changes the ECO's hold trigger, the final report and the hand-off SDC
+  and timing views, so `srd` must be routed again on the current flow, and
+  its record rows then replaced.
 - Release 1.2 is not finished. srd4's record run R17
   (`runs/record_r17.rst`) gave SIGNOFF PASS with the project's own checks
   passed: setup +10.25 ps at SS, hold +7.28 ps at FF, `clk_ch` 327.2 ps
@@ -208,6 +219,11 @@ Open points:
   1.5 ps for R13's 1.07 ps, which was not traced to its cause. From b0d97e2 they read the wires first and give
   the sign-off's reading (`runs/hold_reference.rst`). The stages up to
   global route still choose the register from unloaded wires.
+- The own hold check's shift mode leaves the registers behind the lane and
+  update clock gates untimed, since OpenSTA passes no edge through a gate
+  whose test enable is held at 1; the sign-off times them. Their scan-in
+  paths are read in func mode, where the `SI` arc is timed, and the ECO's
+  trigger is the worse of the two modes.
 - The placed count of 1.1 is 89,066 standard cells, 1.8 times the 50,000
   of the requirements (the limit is 100,000), although three lanes is the
   smallest allowed lane count.
