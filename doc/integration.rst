@@ -33,28 +33,26 @@ For the SoC:
 
 The sequencer of 1.0 and 1.1 leaves the sector valid, with its last word
 missing, when an ABORT meets a capture's last beat (runs, ``abort_end.rst``).
-Commit f88b4af mends it, and record run R18 rebuilt ``srd`` from that commit.
-For the SoC, R18's views replace 1.1's:
+Commit f88b4af mends it, and record run R21 (commit 1e3da5b) rebuilt
+``srd`` with the mend and the current flow. For the SoC, R21's views
+replace 1.1's:
 
-- Nothing changes at the pins. R18's abstract has 1.1's size, pin names,
-  directions, shapes and layers.
+- Nothing changes at the pins. R21's hand-off LEF has 1.1's size
+  (297.216 by 185.76 um), pin names, directions, shapes and layers.
 - The netlists, timing views, SPEF, resolved SDC files and clock reports
-  are new, and the scan chains are ordered afresh leaf by leaf of R18's tree. Test patterns
-  must be generated again from R18's netlist and its
-  ``scan_chains_tree.txt``. R18's clock figures are
-  ``clk_ch`` 333.8 ps latest and 55.2 ps of skew at the slow corner
-  (234.8 and 51.8 ps at the fast), and ``clk_fab`` 117.8 and 10.4 ps (83.5
-  and 10.0 ps), within 2 ps of 1.1's latest ``clk_ch`` arrival at each
-  corner. Its sign-off reads +20.59 ps of setup at SS and +4.76 ps of
-  hold at FF, 0.24 ps under the 5 ps that the block keeps for the SoC.
-- R18's resolved SDC files and timing views were written with each port's
-  reference register chosen before the wires were read. In the func-mode
-  files the ``clk_ch`` budgets differ from the sign-off's by 16.7 ps (-min)
-  and 20.5 ps (-max) at the slow corner and by up to 1.8 ps at the fast
-  corner (``scan_in[4]``: -min 177.89 ps against the sign-off's
-  176.24 ps), and the ``clk_fab`` budgets by up to 1.6 ps. The flow from
-  commit b0d97e2 writes them from the sign-off's register; use those of a
-  run of that flow.
+  are new, and the scan chains are ordered afresh leaf by leaf of R21's
+  tree. Test patterns must be generated again from R21's netlist and its
+  ``scan_chains_tree.txt``. R21's clock figures are ``clk_ch`` 333.8 ps
+  latest and 55.2 ps of skew at the slow corner (234.8 and 51.8 ps at the
+  fast), and ``clk_fab`` 117.8 and 10.4 ps (83.5 and 10.0 ps), within 2 ps
+  of 1.1's latest ``clk_ch`` arrival at each corner. Its sign-off reads
+  +20.59 ps of setup at SS and +7.265 ps of hold at FF, 2.265 ps above the
+  5 ps that the block keeps for the SoC.
+- R21's resolved SDC files and timing views take each port's reference
+  register from the extracted wires, as the sign-off does. The views of
+  R18 (commit f88b4af) do not, and their ``clk_ch`` budgets at the slow
+  corner differ from the sign-off's by 16.7 ps (-min) and 20.5 ps (-max):
+  do not use them.
 
 Hand-off views
 --------------

@@ -8,14 +8,16 @@ hardened as one flat ASAP7 block at 1.1 GHz (SS, 0.63 V, 100 C) with eight
 fakeram macros, three lanes, an AHB-Lite slave on a 400 MHz fabric clock and
 16 scan chains.
 
-![routed layout](runs/layout_r15.png)
+![routed layout](runs/layout_r21.png)
 
-The picture shows run R15's final database, the design of release 1.1,
+The picture shows run R21's final database, `srd` on the mended
+sequencer,
 drawn by `make picture` (`flow/scripts/layout_shapes.py` and
 `routed_image.py`): the eight SRAM macros in outline along the south edge,
 the standard cells coloured by unit, and the signal wires of M2 to M4
 (grey) and M5 to M7 (dark), without the supply grid. Release 1.0's
-picture (R10) is `runs/layout.png`.
+picture (R10) is `runs/layout.png`, and release 1.1's (R15)
+`runs/layout_r15.png`.
 
 ## Releases
 
@@ -25,7 +27,7 @@ A release is named by its commit. The repository holds no tags.
 |---|---|---|---|
 | 1.0 | fba9837 | R9 (`--record`, of 5bfbfed), R10 (`--release`) | the first signed-off design |
 | 1.1 | f555b68 | R14 (`--record`, of fac730c), R15 (`--release`); earlier candidates R12 (`--record` of d9f592c, SIGNOFF PASS) and R13 (`--release` of 27fc425, SIGNOFF FAIL, two opens) | the flow alone, with the RTL, pins, abstract and testbench of 1.0: a fanout bound at placement repair, scan chains reordered by clock leaf after the tree, hold repaired by class of path, a last setup repair at global route, an ECO that judges hold as the sign-off does (repairing below 6.5 ps), repairs setup below 10 ps and routes only the changed nets with the other wires kept, and the hold buffers counted by class |
-| 1.2 | not yet released | R18 (`--record` of `srd`, commit f88b4af, the mended sequencer): SIGNOFF PASS, own checks passed, record rows in the commit that follows it; R19 (`--record` of `srd4`, f88b4af): stopped after global route, not routed; R20 (`--record` of `srd4`, b0d97e2): routed, stopped after its final stage, before its sign-off; R16 (`--record` of `srd4`, commit 654a13e: the sign-off's clock slew failed, and own checks on `clk_ch` insertion, func hold and a view-check bug); R17 (`--record` of `srd4`, started from commit 76bd148 and moved to 584651f, which changes only the ECO, before its ECO stage): SIGNOFF PASS, own checks passed, record rows in the commit that follows it; `srd`'s record run and both release runs not yet run | the four-lane derivative `srd4` (`make LEVEL=srd4`) beside `srd`; the sequencer's ABORT mend (f88b4af); mirroring in a fresh session, so that placement repair and the tree repeat exactly; `srd4`'s tree: far registers moved or given their own leaf, the column between the first two sample banks on the west subtree, trunks on M6 and M7; the ECO in rounds judged on extraction |
+| 1.2 | not yet released | R21 (`--record` of `srd`, commit 1e3da5b, the mended sequencer with the wires read before the constraints): SIGNOFF PASS, own checks passed, hold +7.265 ps, record rows in the commit that follows it; R22 (`make grt` of `srd4`, 1e3da5b): global route, not routed; R18 (`--record` of `srd`, commit f88b4af): SIGNOFF PASS with hold +4.756 ps under the 5 ps target, replaced by R21; R19 (`--record` of `srd4`, f88b4af): stopped after global route, not routed; R20 (`--record` of `srd4`, b0d97e2): routed, stopped after its final stage, before its sign-off; R16 (`--record` of `srd4`, commit 654a13e: the sign-off's clock slew failed, and own checks on `clk_ch` insertion, func hold and a view-check bug); R17 (`--record` of `srd4`, started from commit 76bd148 and moved to 584651f, which changes only the ECO, before its ECO stage): SIGNOFF PASS, own checks passed, record rows in the commit that follows it; `srd4`'s record run on the mended RTL and both release runs not yet run | the four-lane derivative `srd4` (`make LEVEL=srd4`) beside `srd`; the sequencer's ABORT mend (f88b4af); mirroring in a fresh session, so that placement repair and the tree repeat exactly; `srd4`'s tree: far registers moved or given their own leaf, the column between the first two sample banks on the west subtree, trunks on M6 and M7; the ECO in rounds judged on extraction |
 
 ## Status
 
@@ -36,37 +38,28 @@ last map word never written, and sets `CAPTURED` beside `ABORTED`.
 Commit f88b4af mends it (the stored-sector flag clears during the abort's
 flush, and `CAPTURED` is raised only outside an abort and its flush), and
 the testbench's run `abort_end` passes for `srd` and `srd4` and at LANES 3
-to 5 (`runs/abort_end.rst`). The mend is a new run, not an ECO:
-- `srd`: record run R18, one uninterrupted `make signoff LEVEL=srd
-  SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record` in a fresh clone of f88b4af
-  (`runs/record_r18.rst`), gave SIGNOFF PASS with nothing pending, 28 passed, and the project's
-  own checks passed, in 327 minutes: setup +20.59 ps at SS, hold +4.76 ps
-  at FF (own check at the fast corner alone +6.40 ps func, +7.26 ps shift),
-  `clk_ch` 333.8 ps latest and 55.2 ps of skew at SS (234.8 / 51.8 ps at
-  FF), `clk_fab` 117.8 / 10.4 ps at SS, clock slew 45.2 ps, 68.55 mW, 1.83%
-  drop, 3,301 hold buffers. The sign-off's hold, on the port path from
-  `scan_in[4]`, is 0.24 ps under the block's 5 ps target, which stays open.
-  The own check had chosen that port's reference register before reading
-  the wires; from b0d97e2 the flow's routed sessions read the wires first
-  and read the sign-off's +4.76 ps (probe H1, `runs/hold_reference.rst`),
-  so the ECO would now repair it, but `srd` has not been routed again
-  with that flow. Its record rows are committed
-  in the commit that follows this README's. Its abstract at the floorplan
-  is byte for byte that of f555b68's flow, and its hand-off LEF equals
-  that abstract in size, pins, shapes and layers (`tests/views/compare_lef.py`);
-  1.1's own hand-off LEF was not on the build machine and was not
-  compared directly. No release run of R18's commit has been made.
-- `srd4` is not signed off on the mended RTL. Its record run R20, `make
-  signoff LEVEL=srd4 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record` in a fresh
-  clone of b0d97e2 (the first with the wires read before the
-  constraints), alone on the machine, gave +10.68 / +13.21 ps at global
-  route with no overflow (as R19 of f88b4af did), and +17.8 ps setup and
-  -6.02 ps hold at the fast corner alone after a detailed route of 0
-  markers. The ECO added nine hold buffers and read setup +17.93 ps and
-  hold +6.93 ps at the fast corner alone in both modes, and the final
-  stage read the same. It was stopped at 04:24, after its final stage and
-  hand-off views and before its sign-off, at the end of the working session (`runs/record_r20.rst`). R17's figures and
-  record rows below are of the RTL before the mend.
+to 5 (`runs/abort_end.rst`). The mend is a new layout, not an ECO, so no
+ECO script or metal patch belongs to it.
+- `srd` is signed off on the mended RTL by record run R21, one
+  uninterrupted `make signoff LEVEL=srd SIGNOFF_CORES=12
+  SIGNOFF_FLAGS=--record` in a fresh clone of 1e3da5b
+  (`runs/record_r21.rst`, 294 minutes): SIGNOFF PASS with nothing
+  pending, 27 passed, and the project's own checks passed. Setup +20.588 ps
+  at SS, hold +7.265 ps at FF in both modes (own check at the fast corner
+  alone +7.26 ps in both modes), `clk_ch` 333.8 ps latest and 55.2 ps of
+  skew at SS (234.8 / 51.8 ps at FF), `clk_fab` 117.8 / 10.4 ps at SS
+  (83.5 / 10.0 ps at FF), clock slew 45.2 ps, 68.55 mW, 1.83% drop, 89,716
+  placed cells, 12,466.1 um2, 3,303 hold buffers. Its record rows are in
+  `runs/signoff.csv` from the commit that follows this README's. No
+  release run of it has been made.
+- `srd4` is not signed off on the mended RTL. Run R22, `make grt
+  LEVEL=srd4` in a fresh clone of 1e3da5b, reached global route with
+  +10.68 / +13.21 ps and no overflow, and was not routed (its detailed
+  route does not fit beside srd's). R20, the same flow on b0d97e2, was
+  routed and its ECO read +17.93 / +6.93 ps at the fast corner alone,
+  but it was stopped before its sign-off (`runs/record_r20.rst`).
+  srd4's record rows in `runs/signoff.csv` are still R17's, of the RTL
+  before the mend.
 
 **Release 1.0** is commit fba9837. Run R10 released it: one uninterrupted
 `make signoff VARIANT=r10 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--release` in a
@@ -145,14 +138,9 @@ What the sign-off does not judge, or only estimates, as it says itself:
 
 Open points:
 
-- `srd4` is not signed off on the mended RTL: its run R20 of b0d97e2 was
-  stopped after its final stage, before its sign-off (above). The ECO of
-  srd4 peaked at 46.6 GB with 5.1 GB in the swap file.
-- `srd` was signed off (R18) on the flow of f88b4af. From b0d97e2 the
-  flow's routed sessions read the wires before the constraints, which
-  changes the ECO's hold trigger, the final report and the hand-off SDC
-  and timing views, so `srd` must be routed again on the current flow, and
-  its record rows then replaced.
+- `srd4` is not signed off on the mended RTL (above). Its detailed route
+  and ECO need the machine alone: in R20 the ECO peaked at 46.6 GB with
+  5.1 GB in the swap file.
 - Release 1.2 is not finished. srd4's record run R17
   (`runs/record_r17.rst`) gave SIGNOFF PASS with the project's own checks
   passed: setup +10.25 ps at SS, hold +7.28 ps at FF, `clk_ch` 327.2 ps
@@ -161,12 +149,13 @@ Open points:
   584651f, which changes only the ECO script and documents, while its
   global route ran, so its ECO stage ran 584651f's script and every stage
   of both commits has the same inputs up to the ECO. Its record rows are
-  committed (commit B of 1.2 for srd4). srd's record run of 1.2's flow
-  and the release runs of srd4 and srd are to
-  come. srd's clock figures, views and abstract after 1.2's flow have
-  not yet been compared with 1.1's: srd on 1.2's flow was built only to
-  global route (run S12, `runs/repeat.rst`), where it read R14's slacks
-  (+12.99 ps setup, +13.16 ps hold).
+  committed (commit B of 1.2 for srd4), and are of the RTL before the
+  mend. srd's record run on 1.2's flow is R21 (above); srd4's record run
+  on the mended RTL and the release runs of srd4 and srd are to come.
+  R21's clock figures are within 2 ps of 1.1's latest `clk_ch` arrival at
+  each corner (R15: 335.4 / 56.1 ps at SS, 233.0 / 50.5 ps at FF), and its
+  hand-off LEF equals the abstract of its own floorplan; 1.1's hand-off
+  LEF was not on the build machine and was not compared directly.
 - srd4's lanes are placed by the global placer as srd's are, and lane 0
   is split between the west and the east end of the lane band; no fence
   holds the fourth lane along the data flow (`runs/srd4_floorplan.rst`).
@@ -210,15 +199,14 @@ Open points:
 - The global-route estimate does not predict routed setup to better than
   about 10 ps on lane 0's branch-metric paths; the ECO's setup repair is
   what keeps the 10 ps target in half of the runs.
-- Hold at the fast corner is +7.091 ps in R15's sign-off, 0.002 ps below
-  1.0's +7.093 ps (the target is 5 ps). Port budgets count from the
-  register nearest the mean clock arrival, chosen when the constraints are
-  read. Up to b0d97e2 the flow's routed sessions read the constraints
-  before the wires, so their hold on a port path differed from the
-  sign-off's, by 1.64 ps on R18 (probe H1), and the ECO's trigger carried
-  1.5 ps for R13's 1.07 ps, which was not traced to its cause. From b0d97e2 they read the wires first and give
-  the sign-off's reading (`runs/hold_reference.rst`). The stages up to
-  global route still choose the register from unloaded wires.
+- Hold at the fast corner is +7.265 ps in R21's sign-off (the target is
+  5 ps). Port budgets count from the register nearest the mean clock
+  arrival, chosen when the constraints are read. The flow's routed
+  sessions read the wires first, as the sign-off does, and R21's own check
+  read +7.26 ps (`runs/hold_reference.rst`). Whether R13's 1.07 ps gap of
+  release 1.1's flow had the same cause was not checked (its database is
+  gone). The stages up to global route still choose the register from
+  unloaded wires; the ECO is what judges hold in the sign-off's order.
 - The own hold check's shift mode leaves the registers behind the lane and
   update clock gates untimed, since OpenSTA passes no edge through a gate
   whose test enable is held at 1; the sign-off times them. Their scan-in
@@ -244,8 +232,8 @@ Open points:
 
 **Release 1.2** is in progress: the four-lane derivative `srd4`, built
 by `make LEVEL=srd4` from the same checkout, flow and RTL (fba9837's, at
-`SRD_LANES` = 4), beside the product `srd`, which stays as released in
-1.1 until it is rebuilt with 1.2's flow. What is done:
+`SRD_LANES` = 4), beside the product `srd`, which R21 rebuilt on 1.2's flow and the
+mended RTL. What is done:
 
 - Both levels build side by side: `srd4` has its own configuration
   (`signoff/srd4.toml` over the locked `signoff/srd4.limits.toml`), design
