@@ -1,16 +1,16 @@
 name,figure,value
 srd,bench_lanes,3
 srd,bench_pass_cycles,12413
-srd,cell_area_um2,12466
+srd,cell_area_um2,12466.1
 srd,core_area_um2,53143.1
 srd,die_area_um2,55210.8
 srd,excepted_endpoints,8356
 srd,exceptions,14
-srd,hold_slack_ns,0.004756
+srd,hold_slack_ns,0.007265
 srd,max_delays_ns,5.909
 srd,pass_cycle_margin,75
 srd,period_ns,0.909
-srd,power_mw,68.5505
+srd,power_mw,68.5512
 srd,setup_slack_ns,0.020588
 srd,synth_cells,86561
 srd,timed_endpoints,54772
