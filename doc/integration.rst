@@ -391,27 +391,30 @@ VDD    20, 70, 120, 170, 220, 270              23.4, 73.4, 123.4, 173.4
 VSS    45, 95, 145, 195, 245, 295              48.4, 98.4, 148.4
 =====  ======================================  ========================
 
-``srd4`` is not yet released. Its record run R17 gives the figures below;
-the release run will give its own, and an SoC must be balanced to those.
+``srd4`` is not yet released. Its record run R22, on the mended sequencer
+and the current flow, gives the figures below, and its views replace
+those of record run R17, which was built before the ABORT mend; the
+release run will give its own, and an SoC must be balanced to those.
 Note that ``srd4``'s tree differs from ``srd``'s: its trunks are routed on
 M6 and M7, and its insertion delay is not ``srd``'s.
 
-.. table:: Clock figures of srd4's record run R17 (final design, extracted, clock reports)
+.. table:: Clock figures of srd4's record run R22 (final design, extracted, clock reports)
 
    =======  ======  ======  ==========  ==========  ==========  =======
    Clock    Corner  Sinks   Earliest    Mean        Latest      Skew
                             (ps)        (ps)        (ps)        (ps)
    =======  ======  ======  ==========  ==========  ==========  =======
-   clk_ch   slow    15,789  285.2       300.4       327.2       42.0
-   clk_ch   fast    15,789  184.1       200.4       225.5       41.4
-   clk_fab  slow    370     123.5       126.6       129.8       6.2
-   clk_fab  fast    370     82.0        85.1        88.3        6.3
+   clk_ch   slow    15,789  283.3       302.6       329.5       46.2
+   clk_ch   fast    15,789  182.5       201.1       226.7       44.2
+   clk_fab  slow    370     120.0       122.3       125.5       5.5
+   clk_fab  fast    370     79.2        81.7        84.7        5.4
    =======  ======  ======  ==========  ==========  ==========  =======
 
-In R17 the sign-off read +10.25 ps of setup at SS and +7.28 ps of hold
-at FF inside the block, 71.75 mW for the workload at TT (44.7 mW of it in
+In R22 the sign-off read +17.93 ps of setup at SS and +6.926 ps of hold
+at FF inside the block, 71.88 mW for the workload at TT (44.7 mW of it in
 the SRAMs, from their stated power) and a worst static drop of 2.40% with
-the bump array above.
+the bump array above. Its latest ``clk_ch`` arrival is 2.3 ps (SS) and
+1.2 ps (FF) later than R17's.
 
 The first whole build of ``srd4``, run R16, missed the insertion delay
 (355.6 ps at SS) and the sign-off's clock slew, and is not to be used.

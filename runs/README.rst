@@ -64,8 +64,8 @@ a fresh clone of fac730c, uninterrupted, SIGNOFF PASS (``route_r14.rst``),
 and f555b68 holds its record. R15 is release 1.1: ``make signoff`` with
 ``--release`` in a fresh clone of f555b68, uninterrupted, SIGNOFF PASS
 (``release_r15.rst``); its database is not R14's, byte for byte.
-T1's, R11's, R12's, R14's, R15's, R16's, R17's, R18's, R20's and R21's routed hold is at the fast corner alone with the sign-off's
-constraints, in func mode (R20's and R21's with the wires read before the constraints, as the sign-off reads them), where the earlier runs' routed figures are the
+T1's, R11's, R12's, R14's, R15's, R16's, R17's, R18's, R20's, R21's and R22's routed hold is at the fast corner alone with the sign-off's
+constraints, in func mode (R20's, R21's and R22's with the wires read before the constraints, as the sign-off reads them), where the earlier runs' routed figures are the
 flow's own with both corners loaded (about 1 ps lower).
 
 =====  ===========  ===============  ======  ======  ======  =====  ========  ==========  =========
@@ -163,9 +163,11 @@ R21    (srd)        global route     +10.93  0       +7.19   0
 R21                 detailed route   +20.58  0       +3.02           0
 R21                 ECO, final       +20.59  0       +7.26   0      0
 R21                 sign-off         +20.59  0       +7.27   0      0         89,716      12,466
-R22    1e3da5b      tree             +28.88  0       +13.39
-R22    (srd4)       global route     +10.68  0       +13.21  0
-R22                 not routed
+R22    1e3da5b,     tree             +28.88  0       +13.39
+R22    cd14eab      global route     +10.68  0       +13.21  0
+R22    (srd4)       detailed route   +17.8   0       -6.02           0
+R22                 ECO, final       +17.93  0       +6.93   0      0
+R22                 sign-off         +17.93  0       +6.93   0      0         111,486     15,579
 =====  ===========  ===============  ======  ======  ======  =====  ========  ==========  =========
 
 Figures at the tree and global route are on estimated wires, those after
@@ -183,8 +185,10 @@ plan, with the ECO in rounds), ``record_r18.rst`` R18 (srd's record run on
 the mended sequencer of f88b4af) and R19 (srd4's, stopped after global
 route), ``record_r20.rst`` R20 (srd4's record run on b0d97e2, stopped before
 its sign-off), ``record_r21.rst`` R21 (srd's record run on 1e3da5b, the mended
-sequencer with the wires read before the constraints) and R22 (srd4 of
-the same commit to global route), ``hold_reference.rst`` probe H1 (the order of wires and constraints
+sequencer with the wires read before the constraints) and R22's first
+part, ``record_r22.rst`` R22 (srd4's record run on the same flow: global
+route at 1e3da5b, then ``make signoff`` in the same checkout at cd14eab,
+which changes only documents and records), ``hold_reference.rst`` probe H1 (the order of wires and constraints
 in the flow's hold reading, on R18's final database), ``abort_end.rst`` the sequencer's ABORT defect and its bench runs, ``record_r16.rst`` R16 (srd4's record run; its own checks failed on
 ``clk_ch`` insertion and func hold), ``repeat.rst`` the repeatability of
 placement repair and the tree, ``tree_srd4.rst`` srd4's tree trials T0 to

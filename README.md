@@ -27,7 +27,7 @@ A release is named by its commit. The repository holds no tags.
 |---|---|---|---|
 | 1.0 | fba9837 | R9 (`--record`, of 5bfbfed), R10 (`--release`) | the first signed-off design |
 | 1.1 | f555b68 | R14 (`--record`, of fac730c), R15 (`--release`); earlier candidates R12 (`--record` of d9f592c, SIGNOFF PASS) and R13 (`--release` of 27fc425, SIGNOFF FAIL, two opens) | the flow alone, with the RTL, pins, abstract and testbench of 1.0: a fanout bound at placement repair, scan chains reordered by clock leaf after the tree, hold repaired by class of path, a last setup repair at global route, an ECO that judges hold as the sign-off does (repairing below 6.5 ps), repairs setup below 10 ps and routes only the changed nets with the other wires kept, and the hold buffers counted by class |
-| 1.2 | not yet released | R21 (`--record` of `srd`, commit 1e3da5b, the mended sequencer with the wires read before the constraints): SIGNOFF PASS, own checks passed, hold +7.265 ps, record rows in the commit that follows it; R22 (`make grt` of `srd4`, 1e3da5b): global route, not routed; R18 (`--record` of `srd`, commit f88b4af): SIGNOFF PASS with hold +4.756 ps under the 5 ps target, replaced by R21; R19 (`--record` of `srd4`, f88b4af): stopped after global route, not routed; R20 (`--record` of `srd4`, b0d97e2): routed, stopped after its final stage, before its sign-off; R16 (`--record` of `srd4`, commit 654a13e: the sign-off's clock slew failed, and own checks on `clk_ch` insertion, func hold and a view-check bug); R17 (`--record` of `srd4`, started from commit 76bd148 and moved to 584651f, which changes only the ECO, before its ECO stage): SIGNOFF PASS, own checks passed, record rows in the commit that follows it; `srd4`'s record run on the mended RTL and both release runs not yet run | the four-lane derivative `srd4` (`make LEVEL=srd4`) beside `srd`; the sequencer's ABORT mend (f88b4af); mirroring in a fresh session, so that placement repair and the tree repeat exactly; `srd4`'s tree: far registers moved or given their own leaf, the column between the first two sample banks on the west subtree, trunks on M6 and M7; the ECO in rounds judged on extraction |
+| 1.2 | not yet released | R21 (`--record` of `srd`, commit 1e3da5b, the mended sequencer with the wires read before the constraints): SIGNOFF PASS, own checks passed, hold +7.265 ps, record rows in the commit that follows it; R22 (`--record` of `srd4`: global route at 1e3da5b, then `make signoff` in the same checkout at cd14eab, which changes only documents and records): SIGNOFF PASS, own checks passed, hold +6.926 ps, record rows in the commit that follows it; R18 (`--record` of `srd`, commit f88b4af): SIGNOFF PASS with hold +4.756 ps under the 5 ps target, replaced by R21; R19 (`--record` of `srd4`, f88b4af): stopped after global route, not routed; R20 (`--record` of `srd4`, b0d97e2): routed, stopped after its final stage, before its sign-off; R16 (`--record` of `srd4`, commit 654a13e: the sign-off's clock slew failed, and own checks on `clk_ch` insertion, func hold and a view-check bug); R17 (`--record` of `srd4`, started from commit 76bd148 and moved to 584651f, which changes only the ECO, before its ECO stage): SIGNOFF PASS, own checks passed, record rows in the commit that follows it; both release runs not yet run | the four-lane derivative `srd4` (`make LEVEL=srd4`) beside `srd`; the sequencer's ABORT mend (f88b4af); mirroring in a fresh session, so that placement repair and the tree repeat exactly; `srd4`'s tree: far registers moved or given their own leaf, the column between the first two sample banks on the west subtree, trunks on M6 and M7; the ECO in rounds judged on extraction |
 
 ## Status
 
@@ -52,14 +52,21 @@ ECO script or metal patch belongs to it.
   placed cells, 12,466.1 um2, 3,303 hold buffers. Its record rows are in
   `runs/signoff.csv` from the commit that follows this README's. No
   release run of it has been made.
-- `srd4` is not signed off on the mended RTL. Run R22, `make grt
-  LEVEL=srd4` in a fresh clone of 1e3da5b, reached global route with
-  +10.68 / +13.21 ps and no overflow, and was not routed (its detailed
-  route does not fit beside srd's). R20, the same flow on b0d97e2, was
-  routed and its ECO read +17.93 / +6.93 ps at the fast corner alone,
-  but it was stopped before its sign-off (`runs/record_r20.rst`).
-  srd4's record rows in `runs/signoff.csv` are still R17's, of the RTL
-  before the mend.
+- `srd4` is signed off on the mended RTL by record run R22
+  (`runs/record_r22.rst`): `make grt LEVEL=srd4` in a fresh clone of
+  1e3da5b, then `make signoff LEVEL=srd4 SIGNOFF_CORES=12
+  SIGNOFF_FLAGS=--record` in the same checkout moved to cd14eab (only
+  documents and records change), which started at the detailed route and
+  ran alone for 321 minutes: SIGNOFF PASS with nothing pending, 27 passed,
+  and the project's own checks passed. Setup +17.933 ps at SS, hold
+  +6.926 ps at FF in both modes (the ECO's own reading at the fast corner
+  alone +6.93 ps in both modes), `clk_ch` 329.5 ps latest and 46.2 ps of
+  skew at SS in the clock reports (226.7 / 44.2 ps at FF), `clk_fab` 125.5
+  / 5.5 ps at SS, clock slew 56.25 ps (limit 60 ps; R17: 45.8 ps), 71.88
+  mW, 2.40% drop, 111,486 placed cells, 15,579.2 um2, 3,094 hold buffers.
+  Its record rows are in `runs/signoff.csv` from the commit that follows
+  this README's. R22 repeats R20 (b0d97e2) at every stage that both ran.
+  No release run of it has been made.
 
 **Release 1.0** is commit fba9837. Run R10 released it: one uninterrupted
 `make signoff VARIANT=r10 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--release` in a
@@ -138,9 +145,12 @@ What the sign-off does not judge, or only estimates, as it says itself:
 
 Open points:
 
-- `srd4` is not signed off on the mended RTL (above). Its detailed route
-  and ECO need the machine alone: in R20 the ECO peaked at 46.6 GB with
-  5.1 GB in the swap file.
+- srd4's detailed route and ECO need the machine alone and a swap file:
+  in R22 the ECO's first round peaked at 46.7 GB with up to 3.9 GB in the
+  swap file (R20: 46.6 GB, 5.1 GB).
+- srd4's clock-pin slew in R22 is 56.25 ps at lane 0's
+  `u_residual/gradient_term[2]`, 3.75 ps under the 60 ps limit and 10.45
+  ps above R17's; the cause was not read.
 - Release 1.2 is not finished. srd4's record run R17
   (`runs/record_r17.rst`) gave SIGNOFF PASS with the project's own checks
   passed: setup +10.25 ps at SS, hold +7.28 ps at FF, `clk_ch` 327.2 ps
@@ -150,8 +160,9 @@ Open points:
   global route ran, so its ECO stage ran 584651f's script and every stage
   of both commits has the same inputs up to the ECO. Its record rows are
   committed (commit B of 1.2 for srd4), and are of the RTL before the
-  mend. srd's record run on 1.2's flow is R21 (above); srd4's record run
-  on the mended RTL and the release runs of srd4 and srd are to come.
+  mend, and R22's replace them (above). The record runs on 1.2's flow
+  are R21 for srd and R22 for srd4 (above); the release runs of srd4 and
+  srd are to come.
   R21's clock figures are within 2 ps of 1.1's latest `clk_ch` arrival at
   each corner (R15: 335.4 / 56.1 ps at SS, 233.0 / 50.5 ps at FF), and its
   hand-off LEF equals the abstract of its own floorplan; 1.1's hand-off
