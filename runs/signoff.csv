@@ -17,17 +17,17 @@ srd,timed_endpoints,54772
 srd,wire_length_um,672701
 srd4,bench_lanes,4
 srd4,bench_pass_cycles,9321
-srd4,cell_area_um2,15564.7
+srd4,cell_area_um2,15579.2
 srd4,core_area_um2,59795.1
 srd4,die_area_um2,61987.3
 srd4,excepted_endpoints,10316
 srd4,exceptions,14
-srd4,hold_slack_ns,0.007278
+srd4,hold_slack_ns,0.006926
 srd4,max_delays_ns,5.909
 srd4,pass_cycle_margin,95
 srd4,period_ns,0.909
-srd4,power_mw,71.7522
-srd4,setup_slack_ns,0.010251
-srd4,synth_cells,109144
+srd4,power_mw,71.8787
+srd4,setup_slack_ns,0.017933
+srd4,synth_cells,109211
 srd4,timed_endpoints,67313
-srd4,wire_length_um,826362
+srd4,wire_length_um,835161
