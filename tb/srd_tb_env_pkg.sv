@@ -779,6 +779,8 @@ package srd_tb_env_pkg;
     endtask
 
     task test_reset_ch();
+      real reset_time;
+
       // Reset the channel in mid-replay
       load_case("reset_after", "");
       write_config();
@@ -797,7 +799,8 @@ package srd_tb_env_pkg;
       wait_fabric(12);
 
       // Check the fabric side while the channel is in reset
-      check_status(STATUS_CORE_READY, 0, "in channel reset");
+      check_status(STATUS_CORE_READY | STATUS_BUSY | STATUS_ARMED | STATUS_CAPTURING | STATUS_SECTOR_VALID |
+                   STATUS_RUNNING, STATUS_BUSY, "in channel reset");
       command(COMMAND_ARM, 1'b1, "ARM in channel reset");
       command(COMMAND_START, 1'b1, "START in channel reset");
       command(COMMAND_ABORT, 1'b1, "ABORT in channel reset");
@@ -839,8 +842,17 @@ package srd_tb_env_pkg;
         begin
           wait_channel(10);
           assert_channel_reset();
+          reset_time = $realtime;
           wait_channel(30);
           release_channel_reset();
+
+          // Check the idle status once the lag from the reset has passed
+          // The reset may have crossed back by then, so CORE_READY and BUSY
+          // are left unchecked.
+          while ($realtime - reset_time < 10 * fabric_period_ns)
+            @(pins.fabric);
+          check_status(STATUS_ARMED | STATUS_CAPTURING | STATUS_SECTOR_VALID | STATUS_RUNNING, 0,
+                       "just after channel reset in mid-capture");
         end
       join
       wait_status(STATUS_CORE_READY, STATUS_CORE_READY, 1000.0, "core ready after channel reset");
@@ -937,7 +949,8 @@ package srd_tb_env_pkg;
     endtask
 
     // Read STATUS in every cycle after an idle fabric reset, from the first
-    // cycle on, and check that BUSY falls within 20 cycles and stays low.
+    // cycle on, and check that BUSY falls within 20 cycles and stays low,
+    // and that no capture or job shows at any time.
     task check_idle_reset_busy();
       int last_busy;
       int longest;
@@ -970,6 +983,9 @@ package srd_tb_env_pkg;
         if (bus.error[i] || (bus.read_data[i] & STATUS_CORE_READY) == 0)
           report_error($sformatf("STATUS read %0d after an idle fabric reset: %s, %08h", i,
                                  bus.response_name(bus.error[i]), bus.read_data[i]));
+        if ((bus.read_data[i] & (STATUS_ARMED | STATUS_CAPTURING | STATUS_RUNNING)) != 0)
+          report_error($sformatf("STATUS read %0d after an idle fabric reset is %08h, %s", i, bus.read_data[i],
+                                 "expected ARMED, CAPTURING and RUNNING low"));
         if ((bus.read_data[i] & STATUS_BUSY) != 0)
           last_busy = i + 2;
         else if (first_idle == 0)
