@@ -799,8 +799,9 @@ package srd_tb_env_pkg;
       wait_fabric(12);
 
       // Check the fabric side while the channel is in reset
+      // The reset stops the job in its first pass, so PASS reads 0.
       check_status(STATUS_CORE_READY | STATUS_BUSY | STATUS_ARMED | STATUS_CAPTURING | STATUS_SECTOR_VALID |
-                   STATUS_RUNNING, STATUS_BUSY, "in channel reset");
+                   STATUS_RUNNING | STATUS_PASS, STATUS_BUSY, "in channel reset");
       command(COMMAND_ARM, 1'b1, "ARM in channel reset");
       command(COMMAND_START, 1'b1, "START in channel reset");
       command(COMMAND_ABORT, 1'b1, "ABORT in channel reset");
@@ -937,14 +938,24 @@ package srd_tb_env_pkg;
       check_idle_reset_busy();
       check_arm_after_reset();
 
-      // Read in the first cycle after a fabric reset
+      // Read in the first cycles after a fabric reset
+      // REMAP and PASS_CYCLES show their reset values only until the first
+      // status crosses, so they are read right behind PASSES.
       bus.write(PASSES_ADDRESS, 32'd5, 1'b0, "PASSES before the fabric reset");
       assert_fabric_reset(2);
       bus.queue(1'b0, PASSES_ADDRESS, '0);
+      bus.queue(1'b0, REMAP_ADDRESS, '0);
+      bus.queue(1'b0, PASS_CYCLES_ADDRESS, '0);
       bus.run(1'b1);
       if (bus.error[0] || bus.read_data[0] != 32'd2)
         report_error($sformatf("read in the first cycle after the fabric reset: %s, PASSES %08h",
                                bus.response_name(bus.error[0]), bus.read_data[0]));
+      if (bus.error[1] || bus.read_data[1] != 32'hE4)
+        report_error($sformatf("read in the second cycle after the fabric reset: %s, REMAP %08h, expected 000000e4",
+                               bus.response_name(bus.error[1]), bus.read_data[1]));
+      if (bus.error[2] || bus.read_data[2] != 32'd0)
+        report_error($sformatf("read in the third cycle after the fabric reset: %s, PASS_CYCLES %08h, expected 0",
+                               bus.response_name(bus.error[2]), bus.read_data[2]));
       check_reset_values("after an idle fabric reset");
     endtask
 
