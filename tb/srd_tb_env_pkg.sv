@@ -799,9 +799,10 @@ package srd_tb_env_pkg;
       wait_fabric(12);
 
       // Check the fabric side while the channel is in reset
-      // The reset stops the job in its first pass, so PASS reads 0.
       check_status(STATUS_CORE_READY | STATUS_BUSY | STATUS_ARMED | STATUS_CAPTURING | STATUS_SECTOR_VALID |
                    STATUS_RUNNING | STATUS_PASS, STATUS_BUSY, "in channel reset");
+      bus.read_expect(REMAP_ADDRESS, 32'hE4, "REMAP in channel reset");
+      bus.read_expect(PASS_CYCLES_ADDRESS, 32'd0, "PASS_CYCLES in channel reset");
       command(COMMAND_ARM, 1'b1, "ARM in channel reset");
       command(COMMAND_START, 1'b1, "START in channel reset");
       command(COMMAND_ABORT, 1'b1, "ABORT in channel reset");
