@@ -277,6 +277,13 @@ B7     ``signoff run --only lock,design,bench``        the run ``abort_end`` fai
                                                        cases and ``abort_end`` at LANES 3, 4, 5
 M6     ``signoff run --only lock,design,bench,``       pass on f88b4af, 29 of 30 and 19 of 20
        ``coverage,mutants``                            caught, survivors 3 and 98 as in M5
+M7     the ten runs (Verilator, 3 lanes) on copies     reset values of the fabric status copy:
+       of the RTL, each with one reset value of        with the bench of f585804 none of 9
+       ``srd_cdc``'s fabric status copy changed        caught; with fedda45's, 7 of 9 caught,
+                                                       and no output shows the other 2
+B8     ``make bench`` in CI, for ``srd`` and           pass on fedda45, 14 of 14 bench items,
+       ``srd4``                                        29 of 30 and 19 of 20 caught at each
+                                                       level, survivors as before
 =====  ==============================================  =========================================
 
 Before d7ec8b1 every gate-level run failed: writes to the even register
@@ -294,8 +301,9 @@ Records
 - ``lanes.rst``: the cell counts by module and the choice of three lanes.
 - ``placement_p3.rst``: the placed design at three lanes, with the P4
   figures.
-- ``mutants.rst``: the surviving mutants, what was done about each, and
-  the formal checks of run F1.
+- ``mutants.rst``: the surviving mutants, what was done about each, the
+  formal checks of runs F1 to F3, and the faults of the fabric status
+  copy (run M7).
 - ``clock_tree.rst``: the trials that shortened and balanced the clock tree.
 - ``route_r2.rst``: the first routed run, its ECO and its sign-off.
 - ``route_r4.rst``: the run on the packed arrays, with the ECO and the

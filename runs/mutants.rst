@@ -18,6 +18,87 @@ of f8f3277, passed the mutants group with the same two survivors, 3
 change at the same line, and passed with 29 of 30 and 19 of 20 caught.
 On the four-lane derivative ``srd4``, run F3 proves the two survivors of
 run R16's sign-off (3 and 109) equivalent too.
+Run M7 answers a fault from outside the sign-off's draw, the fabric copy
+of ``RUNNING`` loaded with 1 at reset, and eight like it in the same copy.
+The bench of commit fedda45 catches seven of the nine. For the other two,
+no output can show the change against the interface.
+
+Run M7, the fabric status copy
+------------------------------
+
+``srd_cdc`` keeps a fabric-side copy of the channel logic's status. The
+copy is loaded with its reset values while ``rst_fab_n`` is low and while
+the fabric side sees the link down or the channel logic in reset, and it
+keeps them until the first status snapshot crosses after the link comes
+up, about 12 ``clk_fab`` cycles after an idle fabric reset. The fault
+changes one of those values (``rtl/srd_cdc.sv`` line 440)::
+
+    old: fabric_status_running <= 1'b0;
+    new: fabric_status_running <= 1'b1;
+
+It passed every run, because in those windows the bench read only
+``CORE_READY`` and ``BUSY``. The interface fixes more. ``BUSY`` is high
+while ``CORE_READY`` is low, a channel reset stops capture and replay,
+invalidates the sector and sets ``STATUS.PASS`` and ``PASS_CYCLES`` to 0
+and ``REMAP`` to 0xE4, and after a fabric reset alone ``PASS_CYCLES``,
+``STATUS.PASS`` and ``REMAP`` read their reset values until the status has
+crossed back. The bench now checks these:
+
+- ``reset_ch`` reads STATUS after 12 ``clk_fab`` cycles of channel reset
+  in a running job: ``CORE_READY`` low, ``BUSY`` high, and ``ARMED``,
+  ``CAPTURING``, ``SECTOR_VALID``, ``RUNNING`` and ``PASS`` low. It then
+  reads ``REMAP`` 0xE4 and ``PASS_CYCLES`` 0.
+- ``reset_ch`` reads ``ARMED``, ``CAPTURING``, ``SECTOR_VALID`` and
+  ``RUNNING`` low at least 10 ``clk_fab`` cycles after the short channel
+  reset in mid-capture, the most that status may lag.
+- ``reset_fab`` reads ``ARMED``, ``CAPTURING`` and ``RUNNING`` low in each
+  of its 30 reads of STATUS after each of 21 idle fabric resets, and reads
+  ``REMAP`` 0xE4 and ``PASS_CYCLES`` 0 right behind its first-cycle read
+  of ``PASSES``. A probe that read on (not kept in the bench) saw the
+  last job's ``PASS_CYCLES`` of 250 again from about the 15th cycle.
+
+Each fault was applied by hand to a copy of the RTL, one at a time, and
+the ten runs were built with Verilator at three lanes and run with
+``+period_ns=0.909``:
+
+======================================  ===========================  ==================================
+Reset value changed (line)              Runs that fail               Outcome
+======================================  ===========================  ==================================
+``fabric_status_running`` 1 (440)       ``reset_ch``, ``reset_fab``  caught
+``fabric_status_armed`` 1 (437)         ``reset_ch``, ``reset_fab``  caught
+``fabric_status_capturing`` 1 (438)     ``reset_ch``, ``reset_fab``  caught
+``fabric_status_sector_valid`` 1 (439)  ``reset_ch``                 caught
+``fabric_status_pass`` 1 (441)          ``reset_ch``                 caught
+``fabric_status_pass_cycles`` 1 (442)   ``reset_ch``, ``reset_fab``  caught
+``fabric_status_remap`` 0xE5 (443)      ``reset_ch``, ``reset_fab``  caught
+``busy_copy`` 1 (444)                   none                         no port shows it
+``acknowledge_copy`` 1 (445)            none                         no limit of the interface shows it
+======================================  ===========================  ==================================
+
+With the bench of commit f585804, before these checks, each of the nine
+passed all ten runs. The faulty ``RUNNING`` copy reads STATUS 00000022 in
+channel reset (expected 00000002 under mask 0000073f) and 00000023 in the
+first 12 reads after an idle fabric reset. ``SECTOR_VALID`` is not read
+after a fabric reset, because that reset invalidates a sector that was
+valid just before it, so either value is allowed while status lags.
+
+``busy_copy`` feeds only ``BUSY``, and holds its reset value exactly when
+``status_fresh`` does, which holds ``BUSY`` high by itself, so no port can
+show it. ``acknowledge_copy`` at 1 makes a command look outstanding until
+the first status crosses. ARM and START are refused then anyway, since
+``BUSY`` is high, so only an ABORT in that window is held, for the 12 or
+so cycles until then. An abort there finds nothing to stop and sets no
+event, so all that changes is how long ``BUSY`` stays high after it, and
+the interface bounds ``BUSY`` after an idle fabric reset only, not after a
+command.
+
+With the changed bench, all ten runs pass on the RTL at three, four and
+five lanes. CI on commit fedda45 ran ``make bench`` for ``srd`` and
+``srd4``: 14 of 14 bench items, line coverage 99.06% and branch coverage
+98.04%, and 29 of 30 and 19 of 20 mutants caught at each level, with the
+same two survivors as before (3 and 97 for ``srd``, 3 and 109 for
+``srd4``). The sign-off's gate-level runs of the changed bench have not
+been made: the record runs R21 and R22 ran the bench of their own commits.
 
 Run M5
 ------

@@ -68,6 +68,20 @@ ECO script or metal patch belongs to it.
   this README's. R22 repeats R20 (b0d97e2) at every stage that both ran.
   No release run of it has been made.
 
+**The bench's reset checks.** From commit fedda45 the bench reads the
+fabric side's copy of the status in both resets: `reset_ch` reads
+STATUS, `REMAP` and `PASS_CYCLES` while the channel logic is in reset and
+STATUS again after the mid-capture reset, and `reset_fab` reads `ARMED`,
+`CAPTURING` and `RUNNING` low in every STATUS read after an idle fabric
+reset and `REMAP` and `PASS_CYCLES` at their reset values in its first
+cycles. Run M7 (`runs/mutants.rst`) applied nine one-line faults of that
+copy's reset values by hand: the bench of f585804 caught none of them, and
+fedda45's catches seven. No output can show the other two against the
+interface. The ten runs pass at three, four and five lanes, and CI's
+`make bench` of both levels passes with 29 of 30 and 19 of 20 mutants
+caught (B8). R21 and R22 ran the bench of their own commits, so the
+sign-off's gate-level runs of the new checks have not been made.
+
 **Release 1.0** is commit fba9837. Run R10 released it: one uninterrupted
 `make signoff VARIANT=r10 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--release` in a
 fresh clone of that commit with `build/` empty (`runs/release_r10.rst`).
@@ -145,6 +159,9 @@ What the sign-off does not judge, or only estimates, as it says itself:
 
 Open points:
 
+- The sign-off's gate-level runs (on the synthesized and final netlists)
+  have not run the bench of fedda45; R21 and R22 ran the bench of their
+  own commits, and the new reset checks have run on the RTL only.
 - srd4's detailed route and ECO need the machine alone and a swap file:
   in R22 the ECO's first round peaked at 46.7 GB with up to 3.9 GB in the
   swap file (R20: 46.6 GB, 5.1 GB).
