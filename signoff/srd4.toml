@@ -29,6 +29,17 @@ model = ["tb/models/fakeram7_256x256.v"]
 name = "fakeram7_256x34"
 model = ["tb/models/fakeram7_256x34.v"]
 
+# Reset status bench: the fabric side's status, REMAP and PASS_CYCLES in
+# both resets
+[[extra_bench]]
+top = "srd_tb_reset"
+files = ["tb/srd_tb_pkg.sv", "tb/srd_tb_if.sv", "tb/srd_tb_env_pkg.sv", "tb/models/fakeram7_256x256.v",
+         "tb/models/fakeram7_256x34.v", "tb/models/ICGx1_ASAP7_75t_R.v", "tb/srd_tb_llr_monitor.sv",
+         "tb/srd_tb_reset.sv"]
+timescale = "1ns/1ps"
+defines = { SRD_LANES = "4" }
+plusargs = ["+test=reset_status_ch", "+test=reset_status_fab"]
+
 # Scan ports and the test inputs
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
