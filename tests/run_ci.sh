@@ -89,7 +89,7 @@ names=(model bench lanes x-reset bench-srd4 synth-srd4 levels place "${after_pla
 titles=(
   "Checking the reference model"
   "Running the bench, coverage and mutants"
-  "Running the short cases and the abort sweep at every LANES value"
+  "Running the short cases, the abort sweep and the reset status runs at every LANES value"
   "Running the four-state reset check"
   "Running srd4's bench, coverage and mutants at four lanes"
   "Synthesizing srd4"

@@ -385,7 +385,7 @@ pytest.
 |---|---|
 | `bash .ci/run` | the test command: everything that CI runs (`make ci`) |
 | `make bench` | `signoff run --only lock,design,bench,mutants,coverage` |
-| `make bench-lanes` | the short cases and the abort sweep (`abort_end`) at LANES 3, 4 and 5 |
+| `make bench-lanes` | the short cases, the abort sweep (`abort_end`) and the reset status bench's runs at LANES 3, 4 and 5 |
 | `make model-test` | the reference model's own checks |
 | `make cases` | regenerates `tests/cases` from the model |
 | `make synth`, `make place`, `make report` | the flow through placement |
@@ -439,7 +439,7 @@ ECO and 32 for the sign-off. The detailed router needs about 41 GB of memory, so
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | the testbench and the macro models |
+| `tb/` | the testbench, the reset status bench and the macro models |
 | `model/` | the reference model and the case generator |
 | `tests/` | generated test vectors and the project's own checks |
 | `constraints/` | SDC for the `func` and `shift` modes |
