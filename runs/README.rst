@@ -277,13 +277,19 @@ B7     ``signoff run --only lock,design,bench``        the run ``abort_end`` fai
                                                        cases and ``abort_end`` at LANES 3, 4, 5
 M6     ``signoff run --only lock,design,bench,``       pass on f88b4af, 29 of 30 and 19 of 20
        ``coverage,mutants``                            caught, survivors 3 and 98 as in M5
-M7     the ten runs (Verilator, 3 lanes) on copies     reset values of the fabric status copy:
-       of the RTL, each with one reset value of        with the bench of f585804 none of 9
-       ``srd_cdc``'s fabric status copy changed        caught; with fedda45's, 7 of 9 caught,
-                                                       and no output shows the other 2
+M7     the locked bench's ten runs and the reset       reset values of the fabric status copy:
+       status bench's two (Verilator, 3 lanes) on      the locked bench catches none of 9, the
+       copies of the RTL, each with one reset value    reset status bench 7 of 9, and no
+       of ``srd_cdc``'s fabric status copy changed     output shows the other 2
 B8     ``make bench`` in CI, for ``srd`` and           pass on fedda45, 14 of 14 bench items,
        ``srd4``                                        29 of 30 and 19 of 20 caught at each
                                                        level, survivors as before
+B9     ``make bench`` for ``srd`` and ``srd4``, with   pass on aef7ded, 14 of 14 bench items,
+       the reset status bench as the extra bench;      29 of 30 and 19 of 20 caught at each
+       ``make bench-lanes``                            level, survivors as before; bench-lanes
+                                                       passes 12 runs, and fails the 6 reset
+                                                       status runs with ``RUNNING``'s reset
+                                                       value at 1
 =====  ==============================================  =========================================
 
 Before d7ec8b1 every gate-level run failed: writes to the even register

@@ -20,8 +20,8 @@ On the four-lane derivative ``srd4``, run F3 proves the two survivors of
 run R16's sign-off (3 and 109) equivalent too.
 Run M7 answers a fault from outside the sign-off's draw, the fabric copy
 of ``RUNNING`` loaded with 1 at reset, and eight like it in the same copy.
-The bench of commit fedda45 catches seven of the nine. For the other two,
-no output can show the change against the interface.
+The reset status bench (``srd_tb_reset``) catches seven of the nine. For
+the other two, no output can show the change against the interface.
 
 Run M7, the fabric status copy
 ------------------------------
@@ -36,69 +36,93 @@ changes one of those values (``rtl/srd_cdc.sv`` line 440)::
     old: fabric_status_running <= 1'b0;
     new: fabric_status_running <= 1'b1;
 
-It passed every run, because in those windows the bench read only
-``CORE_READY`` and ``BUSY``. The interface fixes more. ``BUSY`` is high
-while ``CORE_READY`` is low, a channel reset stops capture and replay,
-invalidates the sector and sets ``STATUS.PASS`` and ``PASS_CYCLES`` to 0
-and ``REMAP`` to 0xE4, and after a fabric reset alone ``PASS_CYCLES``,
-``STATUS.PASS`` and ``REMAP`` read their reset values until the status has
-crossed back. The bench now checks these:
+It passes every run of the locked bench, because in those windows that
+bench reads only ``CORE_READY`` and ``BUSY``. The interface fixes more.
+``BUSY`` is high while ``CORE_READY`` is low, a channel reset stops
+capture and replay, invalidates the sector and sets ``STATUS.PASS`` and
+``PASS_CYCLES`` to 0 and ``REMAP`` to 0xE4, and after a fabric reset
+alone ``PASS_CYCLES``, ``STATUS.PASS`` and ``REMAP`` read their reset
+values until the status has crossed back. The locked bench can't change,
+so the reset status bench (``tb/srd_tb_reset.sv``) reuses its classes and
+checks these in two runs:
 
-- ``reset_ch`` reads STATUS after 12 ``clk_fab`` cycles of channel reset
-  in a running job: ``CORE_READY`` low, ``BUSY`` high, and ``ARMED``,
-  ``CAPTURING``, ``SECTOR_VALID``, ``RUNNING`` and ``PASS`` low. It then
-  reads ``REMAP`` 0xE4 and ``PASS_CYCLES`` 0.
-- ``reset_ch`` reads ``ARMED``, ``CAPTURING``, ``SECTOR_VALID`` and
-  ``RUNNING`` low at least 10 ``clk_fab`` cycles after the short channel
-  reset in mid-capture, the most that status may lag.
-- ``reset_fab`` reads ``ARMED``, ``CAPTURING`` and ``RUNNING`` low in each
-  of its 30 reads of STATUS after each of 21 idle fabric resets, and reads
-  ``REMAP`` 0xE4 and ``PASS_CYCLES`` 0 right behind its first-cycle read
-  of ``PASSES``. A probe that read on (not kept in the bench) saw the
-  last job's ``PASS_CYCLES`` of 250 again from about the 15th cycle.
+- ``reset_status_ch`` runs the ``budget`` case into its second pass and
+  reads STATUS, ``REMAP`` and ``PASS_CYCLES`` there, so that each checked
+  field differs from its reset value. It then holds a beat, asserts
+  ``rst_ch_n`` and, from 12 ``clk_fab`` cycles on, reads the three
+  registers four times: STATUS must show ``BUSY`` alone under the mask of
+  ``CORE_READY``, ``BUSY``, ``ARMED``, ``CAPTURING``, ``SECTOR_VALID``,
+  ``RUNNING`` and ``PASS``, with ``REMAP`` 0xE4 and ``PASS_CYCLES`` 0. After a
+  channel reset in mid-capture it reads STATUS 24 times across the release,
+  from 10 ``clk_fab`` cycles after the assertion (the most that status may
+  lag), with ``ARMED``, ``CAPTURING``, ``SECTOR_VALID`` and ``RUNNING`` low
+  in every read. After each reset it waits for the core and checks the
+  channel logic's own values and that no ``CAPTURED`` was set.
+- ``reset_status_fab`` pulses ``rst_fab_n`` 21 times with no job since
+  power-up, each pulse 1 to 4 cycles long and shifted against
+  ``clk_ch``. It reads ``PASSES`` (2 after a write of 5), ``REMAP`` (0xE4)
+  and ``PASS_CYCLES`` (0) in the first three cycles after the release, then
+  STATUS in the next 30, with ``CORE_READY`` high and ``ARMED``,
+  ``CAPTURING``, ``SECTOR_VALID``, ``RUNNING`` and ``PASS`` low in each.
+  Both sides of the crossing hold the reset values here, so no read depends
+  on when the status crosses. It then runs ``budget`` and repeats six
+  resets. The first of these leaves ``SECTOR_VALID`` unchecked, because
+  that reset invalidates a sector that status may still show. Once ``BUSY``
+  has fallen, ``STATUS.PASS`` and ``PASS_CYCLES`` show the job's figures
+  again.
 
-Each fault was applied by hand to a copy of the RTL, one at a time, and
-the ten runs were built with Verilator at three lanes and run with
+Each fault was applied to a copy of the RTL, one at a time, and both runs
+were built with Verilator at three lanes and run with
 ``+period_ns=0.909``:
 
 ======================================  ===========================  ==================================
 Reset value changed (line)              Runs that fail               Outcome
 ======================================  ===========================  ==================================
-``fabric_status_running`` 1 (440)       ``reset_ch``, ``reset_fab``  caught
-``fabric_status_armed`` 1 (437)         ``reset_ch``, ``reset_fab``  caught
-``fabric_status_capturing`` 1 (438)     ``reset_ch``, ``reset_fab``  caught
-``fabric_status_sector_valid`` 1 (439)  ``reset_ch``                 caught
-``fabric_status_pass`` 1 (441)          ``reset_ch``                 caught
-``fabric_status_pass_cycles`` 1 (442)   ``reset_ch``, ``reset_fab``  caught
-``fabric_status_remap`` 0xE5 (443)      ``reset_ch``, ``reset_fab``  caught
+``fabric_status_running`` 1 (440)       both                         caught
+``fabric_status_armed`` 1 (437)         both                         caught
+``fabric_status_capturing`` 1 (438)     both                         caught
+``fabric_status_sector_valid`` 1 (439)  both                         caught
+``fabric_status_pass`` 1 (441)          both                         caught
+``fabric_status_pass_cycles`` 1 (442)   both                         caught
+``fabric_status_remap`` 0xE5 (443)      both                         caught
 ``busy_copy`` 1 (444)                   none                         no port shows it
 ``acknowledge_copy`` 1 (445)            none                         no limit of the interface shows it
 ======================================  ===========================  ==================================
 
-With the bench of commit f585804, before these checks, each of the nine
-passed all ten runs. The faulty ``RUNNING`` copy reads STATUS 00000022 in
-channel reset (expected 00000002 under mask 0000073f) and 00000023 in the
-first 12 reads after an idle fabric reset. ``SECTOR_VALID`` is not read
-after a fabric reset, because that reset invalidates a sector that was
-valid just before it, so either value is allowed while status lags.
+The locked bench's ten runs pass with each of the nine. With the faulty
+``RUNNING`` copy, ``reset_status_ch`` fails first with::
+
+    STATUS read 0 in channel reset: OKAY, 00000022, expected 00000002 under mask 0000073f
+
+and ``reset_status_fab`` with::
+
+    fabric reset 0, cycle 4: STATUS 00000023, expected 0 under mask 0000073c
+
+The ``REMAP`` and ``PASS_CYCLES`` faults fail the reads in the first cycles
+after the fabric reset (``REMAP 000000e5``, ``PASS_CYCLES 00000001``) and
+the reads in channel reset. Dropping ``fabric_clear`` from the copy's reset
+condition fails ``reset_status_ch`` too (STATUS 00000132 in reset).
 
 ``busy_copy`` feeds only ``BUSY``, and holds its reset value exactly when
 ``status_fresh`` does, which holds ``BUSY`` high by itself, so no port can
 show it. ``acknowledge_copy`` at 1 makes a command look outstanding until
 the first status crosses. ARM and START are refused then anyway, since
-``BUSY`` is high, so only an ABORT in that window is held, for the 12 or
-so cycles until then. An abort there finds nothing to stop and sets no
-event, so all that changes is how long ``BUSY`` stays high after it, and
-the interface bounds ``BUSY`` after an idle fabric reset only, not after a
-command.
+``BUSY`` is high, so only an ABORT in that window is held. A probe that
+sent an ABORT in each of the first four cycles after an idle fabric reset
+(not kept in the bench) saw ``BUSY`` fall up to four cycles later with the
+fault than without it, and no event differ. The interface bounds ``BUSY``
+after an idle fabric reset only, not after a command, so no check is
+added.
 
-With the changed bench, all ten runs pass on the RTL at three, four and
-five lanes. CI on commit fedda45 ran ``make bench`` for ``srd`` and
-``srd4``: 14 of 14 bench items, line coverage 99.06% and branch coverage
-98.04%, and 29 of 30 and 19 of 20 mutants caught at each level, with the
-same two survivors as before (3 and 97 for ``srd``, 3 and 109 for
-``srd4``). The sign-off's gate-level runs of the changed bench have not
-been made: the record runs R21 and R22 ran the bench of their own commits.
+Both runs pass on the RTL at three, four and five lanes, in 0.03 to 0.13 s
+each (``make bench-lanes``, which fails all six of them with the faulty
+``RUNNING`` copy). ``make bench`` on commit aef7ded, with the reset
+status bench as the extra bench, passed for ``srd`` and ``srd4`` (run B9):
+14 of 14 bench items, line coverage 99.06% and branch coverage 98.04%,
+and 29 of 30 and 19 of 20 mutants caught at each level, with the same two
+survivors as before (3 and 98 for ``srd``, 3 and 109 for ``srd4``). The
+sign-off's gate-level runs take the locked bench alone, so the reset
+status bench has run on the RTL only.
 
 Run M5
 ------

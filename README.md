@@ -68,19 +68,23 @@ ECO script or metal patch belongs to it.
   this README's. R22 repeats R20 (b0d97e2) at every stage that both ran.
   No release run of it has been made.
 
-**The bench's reset checks.** From commit fedda45 the bench reads the
-fabric side's copy of the status in both resets: `reset_ch` reads
-STATUS, `REMAP` and `PASS_CYCLES` while the channel logic is in reset and
-STATUS again after the mid-capture reset, and `reset_fab` reads `ARMED`,
-`CAPTURING` and `RUNNING` low in every STATUS read after an idle fabric
-reset and `REMAP` and `PASS_CYCLES` at their reset values in its first
-cycles. Run M7 (`runs/mutants.rst`) applied nine one-line faults of that
-copy's reset values by hand: the bench of f585804 caught none of them, and
-fedda45's catches seven. No output can show the other two against the
-interface. The ten runs pass at three, four and five lanes, and CI's
-`make bench` of both levels passes with 29 of 30 and 19 of 20 mutants
-caught (B8). R21 and R22 ran the bench of their own commits, so the
-sign-off's gate-level runs of the new checks have not been made.
+**The reset status bench.** The fabric side keeps a copy of the channel
+logic's status, which holds its reset values during a channel reset and
+for about 12 `clk_fab` cycles after an idle fabric reset. The locked
+bench reads only `CORE_READY` and `BUSY` in those windows, so a second
+bench, `srd_tb_reset` (`tb/srd_tb_reset.sv`), reads the rest. Its run
+`reset_status_ch` reads STATUS, `REMAP` and `PASS_CYCLES` while the
+channel logic is in reset during a job, and STATUS across the release
+of a channel reset in mid-capture. Its run `reset_status_fab` reads
+`PASSES`, `REMAP` and `PASS_CYCLES` in the first three cycles after each
+of 27 idle fabric resets, then STATUS in the next 30. The sign-off runs it
+as an extra bench of both levels in its coverage and mutants checks, and
+`make bench-lanes` runs it at LANES 3, 4 and 5. Run M7
+(`runs/mutants.rst`) applied nine one-line faults of the copy's reset
+values: the locked bench catches none of them and the reset status bench
+catches seven. No output can show the other two against the interface.
+The sign-off's `bench` and `gatesim` checks run the locked bench alone,
+so the reset status bench has run on the RTL only.
 
 **Release 1.0** is commit fba9837. Run R10 released it: one uninterrupted
 `make signoff VARIANT=r10 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--release` in a
@@ -159,9 +163,16 @@ What the sign-off does not judge, or only estimates, as it says itself:
 
 Open points:
 
-- The sign-off's gate-level runs (on the synthesized and final netlists)
-  have not run the bench of fedda45; R21 and R22 ran the bench of their
-  own commits, and the new reset checks have run on the RTL only.
+- The reset status bench has run on the RTL only. The sign-off's
+  gate-level runs take the locked bench alone, and no netlist run of it
+  has been made.
+- The interface does not say what a fabric reset does to `REMAP` once
+  the status has crossed back. The RTL's abort flush returns the remap
+  table to identity, and the reset status bench leaves `REMAP` unchecked
+  there. Its reads of `REMAP` and `PASS_CYCLES` in the second and third
+  cycles after a fabric reset that follows a job rest on the status taking
+  more than three cycles to cross back, which the interface implies but
+  does not bound.
 - srd4's detailed route and ECO need the machine alone and a swap file:
   in R22 the ECO's first round peaked at 46.7 GB with up to 3.9 GB in the
   swap file (R20: 46.6 GB, 5.1 GB).
