@@ -290,6 +290,11 @@ B9     ``make bench`` for ``srd`` and ``srd4``, with   pass on aef7ded, 14 of 14
                                                        passes 12 runs, and fails the 6 reset
                                                        status runs with ``RUNNING``'s reset
                                                        value at 1
+G2     ``signoff run --only gatesim`` with a copy of   both runs of the reset status bench pass
+       ``signoff/srd.toml`` whose design file names    on the netlist that CI synthesized from
+       the reset status bench as its bench             337ce56, from three random starts and
+                                                       from all ones; the final-netlist item
+                                                       fails, as no routed database was built
 =====  ==============================================  =========================================
 
 Before d7ec8b1 every gate-level run failed: writes to the even register

@@ -121,8 +121,11 @@ status bench as the extra bench, passed for ``srd`` and ``srd4`` (run B9):
 14 of 14 bench items, line coverage 99.06% and branch coverage 98.04%,
 and 29 of 30 and 19 of 20 mutants caught at each level, with the same two
 survivors as before (3 and 98 for ``srd``, 3 and 109 for ``srd4``). The
-sign-off's gate-level runs take the locked bench alone, so the reset
-status bench has run on the RTL only.
+sign-off's gate-level runs take the locked bench alone. Run G2 gave the
+reset status bench to the sign-off's ``gatesim`` check in place of the
+locked one, through a copy of the configuration, and both runs pass on the
+netlist that CI synthesized from 337ce56 from three random starts and from
+all ones. No final netlist was built for it.
 
 Run M5
 ------

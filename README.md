@@ -83,8 +83,9 @@ as an extra bench of both levels in its coverage and mutants checks, and
 (`runs/mutants.rst`) applied nine one-line faults of the copy's reset
 values: the locked bench catches none of them and the reset status bench
 catches seven. No output can show the other two against the interface.
-The sign-off's `bench` and `gatesim` checks run the locked bench alone,
-so the reset status bench has run on the RTL only.
+The sign-off's `bench` and `gatesim` checks run the locked bench alone.
+Run G2 ran the reset status bench on the netlist that CI synthesized from
+337ce56, where both runs pass from three random starts and from all ones.
 
 **Release 1.0** is commit fba9837. Run R10 released it: one uninterrupted
 `make signoff VARIANT=r10 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--release` in a
@@ -163,9 +164,9 @@ What the sign-off does not judge, or only estimates, as it says itself:
 
 Open points:
 
-- The reset status bench has run on the RTL only. The sign-off's
-  gate-level runs take the locked bench alone, and no netlist run of it
-  has been made.
+- The reset status bench has not run on a final netlist. The sign-off's
+  gate-level runs take the locked bench alone, and run G2 ran it on the
+  synthesized netlist only, because no routed database was built for it.
 - The interface does not say what a fabric reset does to `REMAP` once
   the status has crossed back. The RTL's abort flush returns the remap
   table to identity, and the reset status bench leaves `REMAP` unchecked
