@@ -200,9 +200,10 @@ ABORT    ``CORE_READY``                                          stops capture
 
 Every other case gets an ERROR and has no effect. ARM and START copy the
 configuration registers into the core. ABORT disarms capture, stops a
-capture in progress and a running job, invalidates the sector, and sets the
-``ABORTED`` event if it disarmed or stopped anything. The output unit
-finishes the beat that it presents and then drops the rest.
+capture in progress and a running job, invalidates the sector, sets the gains
+to 1.0 and the remap table to identity, and sets the ``ABORTED`` event if it
+disarmed or stopped anything. The output unit finishes the beat that it
+presents and then drops the rest.
 
 Events
 ~~~~~~
@@ -239,8 +240,9 @@ rst_ch_n alone          capture and job stop, ``llr_valid`` falls at the next
                         ``WINDOW_READY`` is cleared, and ``WINDOW_DATA0``
                         and ``WINDOW_DATA1`` keep their values.
 rst_fab_n alone         the fabric registers return to their reset values,
-                        the job and capture are aborted and the sector is
-                        invalid. A presented beat is finished. Transfers are
+                        the job and capture are aborted, the sector is
+                        invalid, gains are 1.0 and the remap table is
+                        identity. A presented beat is finished. Transfers are
                         accepted from the first cycle after ``rst_fab_n``
                         rises.
                         ``BUSY`` stays high while the reset crosses to the

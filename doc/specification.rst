@@ -372,9 +372,10 @@ A ``clk_fab`` reset alone returns the registers to their defaults and aborts
 the running job, and any armed capture or capture in progress. The output
 unit then finishes the beat that it is presenting and stops. An abort, by
 reset or by command, invalidates the stored sector, because its map may hold
-words of the aborted pass. A core-busy level (armed, capturing, job running
-or beat presented) crosses to ``clk_fab`` through a synchronizer that the
-fabric reset does not clear, and a command while it is high gets an error
+words of the aborted pass, and sets the gains to 1.0 and the remap table to
+identity. A core-busy level (armed, capturing, job running or beat
+presented) crosses to ``clk_fab`` through a synchronizer that the fabric
+reset does not clear, and a command while it is high gets an error
 response.
 
 During a ``clk_ch`` reset and during an abort, the lane and update clock

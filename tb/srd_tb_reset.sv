@@ -193,8 +193,8 @@ package srd_tb_reset_pkg;
       note("6 idle fabric resets after a job");
 
       // Check that the job's pass figures return once BUSY has fallen
-      // REMAP is left unchecked, because the flush of a fabric reset may
-      // return the remap table to identity.
+      // REMAP is not read here: the flush of a fabric reset sets the remap
+      // table to identity, so it does not return to the job's figure.
       wait_status(STATUS_BUSY, 0, 20 * fabric_period_ns, "BUSY after an idle fabric reset");
       read_status(status);
       if ((status & (STATUS_CORE_FIELDS | STATUS_PASS)) != (32'(case_passes - 1) << 8))

@@ -78,11 +78,12 @@ channel logic is in reset during a job, and STATUS across the release
 of a channel reset in mid-capture. Its run `reset_status_fab` reads
 `PASSES`, `REMAP` and `PASS_CYCLES` in the first three cycles after each
 of 27 idle fabric resets, then STATUS in the next 30. The sign-off runs it
-as an extra bench of both levels in its coverage and mutants checks, and
-`make bench-lanes` runs it at LANES 3, 4 and 5. Run M7
-(`runs/mutants.rst`) applied nine one-line faults of the copy's reset
-values: the locked bench catches none of them and the reset status bench
-catches seven. No output can show the other two against the interface.
+as an extra bench of both levels in its coverage and mutants checks,
+except in a release run, and `make bench-lanes` runs it at LANES 3, 4
+and 5. Run M7 (`runs/mutants.rst`) applied nine one-line faults of the
+copy's reset values: the locked bench catches none of them and the reset
+status bench catches seven. No output can show the other two against the
+interface.
 The sign-off's `bench` and `gatesim` checks run the locked bench alone.
 Run G2 ran the reset status bench on the netlist that CI synthesized from
 337ce56, where both runs pass from three random starts and from all ones.
@@ -167,13 +168,13 @@ Open points:
 - The reset status bench has not run on a final netlist. The sign-off's
   gate-level runs take the locked bench alone, and run G2 ran it on the
   synthesized netlist only, because no routed database was built for it.
-- The interface does not say what a fabric reset does to `REMAP` once
-  the status has crossed back. The RTL's abort flush returns the remap
-  table to identity, and the reset status bench leaves `REMAP` unchecked
-  there. Its reads of `REMAP` and `PASS_CYCLES` in the second and third
-  cycles after a fabric reset that follows a job rest on the status taking
-  more than three cycles to cross back, which the interface implies but
-  does not bound.
+- No bench reads the gains or `REMAP` after an abort that follows a job
+  whose last pass moved them, so the interface's rule that an abort sets
+  the gains to 1.0 and the remap table to identity has no test.
+- The reset status bench's reads of `REMAP` and `PASS_CYCLES` in the
+  second and third cycles after a fabric reset that follows a job rest on
+  the status taking more than three cycles to cross back, which the
+  interface implies but does not bound.
 - srd4's detailed route and ECO need the machine alone and a swap file:
   in R22 the ECO's first round peaked at 46.7 GB with up to 3.9 GB in the
   swap file (R20: 46.6 GB, 5.1 GB).
